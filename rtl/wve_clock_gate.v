@@ -1,0 +1,17 @@
+// Scan clock gate
+
+module wve_clock_gate (
+    input  wire clk,
+    input  wire enable,
+    input  wire scan_en,
+    output wire gclk
+);
+
+    sky130_fd_sc_hd__sdlclkp_2 u_icg (
+        .CLK  (clk),
+        .GATE (enable),
+        .SCE  (scan_en),
+        .GCLK (gclk)
+    );
+
+endmodule
