@@ -1,0 +1,210 @@
+Design review
+=============
+
+The plan was checked for faults before design work by working concrete
+cases through it, and a second check followed once the protocols were
+written out. Rows R1 to R14 come from the first check and rows C1 to C6 from
+the second. Each fault is fixed in the specification as it stands, except
+C5, which is settled only when the clock tree is built. A row stays open
+until the run that covers it has passed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 20 7
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - State
+   * - R1
+     - Eight macros of 479.78 um side by side and the west column need at
+       least 4.55 mm, but the core at 55% and 2.5:1 is only 3.9 to 4.3 mm
+       wide.
+     - high
+     - Line-buffer macros turned a quarter turn in mirrored pairs (row of
+       3.45 mm from array word 0), met5 straps over their rings, width
+       budget from the measured cell area, west column as a second tier
+       where the core is too narrow.
+     - floorplan check script at the first placement
+     - open
+   * - R2
+     - A read registered at the grant edge of a pulse on its bank sends
+       arr_cancel one edge before beat 0. The array then runs the pulse,
+       the lane replays it, and the cells take two pulses without a verify
+       read. Reads one or two edges later cancel a half-sent pulse.
+     - high
+     - Pulse tracked by stage. The cancel compare withdraws unsent beats
+       inside the engine, arr_cancel goes only to a pulse of which the
+       array has taken a beat, no grant goes to a bank with a registered
+       read, and the outcome at each offset is tabled.
+     - +test=cancel (offsets -3 to +5 with assertions), pipeline model
+     - open
+   * - R3
+     - A read that hits the line buffer still cancels the pulse on its bank
+       and leaves the lane waiting for a read that never uses the bank.
+     - high
+     - Cancel gated by the entry-table miss in the same stage.
+     - +test=cancel (no arr_cancel for a hit), pipeline model, first
+       routed run (cancel stage slack)
+     - open
+   * - R4
+     - A hit that is ready before an older miss on a busy bank leaves first,
+       so both requesters get the wrong line, or it waits while its entry is
+       released or replaced and returns other data.
+     - high
+     - In-order read queue, buffer reads of a hit issued at the queue head,
+       forward-pending count per entry blocking release and replacement.
+     - message model, +test=ordering
+     - open
+   * - R5
+     - A second write to a line replaces its new data and pauses between
+       beats. The encoder picks the entry in the gap, codes the new beat 0
+       with the old beat 1, and the new beat 1 is lost.
+     - high
+     - Filling bit per entry, no pick of a filling entry, same-line writes
+       held from the pick on, a hit on a filling entry waits.
+     - message model, +test=ordering (rewrites with gaps between beats)
+     - open
+   * - R6
+     - The encoder starts only when a lane frees, so each lane idles about
+       10 cycles per line and eight lanes give one line per 25.2 cycles
+       instead of 24.
+     - high
+     - Encode ahead into a staging register and load a lane in one cycle.
+     - +test=workload (loop cycles at most 192)
+     - open
+   * - R7
+     - A steady host read stream holds the array port, verify reads and
+       pre-reads never get a slot, the lanes stop, the entries fill and
+       writes stop.
+     - high
+     - After each host read line another waiting request takes the next
+       slot, and the lane stall and read latency bounds are stated.
+     - pipeline model (liveness), +test=storm
+     - open
+   * - R8
+     - With rst_n alone the AHB slave accepts transfers while the core is in
+       reset. hresetn during a request clears the held address and data
+       while the request is still seen, and the core writes 0 to
+       register 0. A short hresetn lets a stale acknowledge complete the
+       next access.
+     - high
+     - Core-in-reset flag into hclk with ERROR responses, holding registers
+       without reset loaded only with a request or an acknowledge, a new
+       request only once the synchronized acknowledge is low, minimum reset
+       lengths derived.
+     - +test=resets (each reset alone at its minimum length, in each cycle
+       of an access, in mid-traffic, and an access right after each reset)
+     - open
+   * - R9
+     - irq is an hclk output fed from clk status without a synchronizer, and
+       after a clearing write the handler can still see it high.
+     - high
+     - irq level through a two-flop synchronizer into hclk, listed as a
+       crossing, and the clearing write completes late enough for irq to
+       have fallen.
+     - +test=limits (irq after each clearing write), sign-off crossings
+       check
+     - open
+   * - R10
+     - Change A needs an equal-cost term that a synthesized less-than
+       compare does not have, so it would take about 160 gates instead of
+       24.
+     - high
+     - Each word's compare produces both inverted-cheaper and equal-cost,
+       and the equal-cost flags feed EQCOUNT in the base, so Change A takes
+       about 3 spare gates a word.
+     - first routed run (trial metal-only change), equivalence check of the
+       respin netlist against the changed RTL
+     - open
+   * - R11
+     - A plain spare flop starts at 1 in a gate simulation from all ones,
+       so Change B's bit is set after reset. The only stock antenna repair
+       inserts diodes, which changes layers below mcon.
+     - medium
+     - Spare flops are resettable scan flops on their domain's reset, and
+       each spare set carries unconnected antenna diodes.
+     - first routed run (respin gate simulation from all ones, layer
+       comparison through li1, antenna check)
+     - open
+   * - R12
+     - A 32-bit popcount of full adders settles in about 8.5 ns at the slow
+       corner and misses the stage by about 1.3 ns.
+     - medium
+     - Popcount in 16-bit halves and then their sum, encoder of five
+       stages, stage budget derived from the kit's scan flop.
+     - first routed run (slow corner timing with scan flops and OCV)
+     - open
+   * - R13
+     - Drivers of the macros' side pins lie up to about 170 um inside the
+       macro channels, beyond 150 um of any grid spare set.
+     - medium
+     - Spare sets along each macro channel at the grid pitch, and reach
+       measured on the placed design.
+     - spare reach script
+     - open
+   * - R14
+     - Macros flush with the core edge put their tied port-1 inputs on the
+       face against the boundary, where no route reaches them.
+     - medium
+     - A routing-only margin of at least 10 um between core and die on the
+       south and west.
+     - first routed run (no unrouted net, tie nets routed)
+     - open
+   * - C1
+     - A write that clears STATUS waits for irq to fall. If a new cause sets
+       irq again before it falls, the write never completes and the AHB bus
+       hangs.
+     - high
+     - The write completes IRQ_SETTLE = 4 hclk cycles after the
+       acknowledge is seen, whatever irq reads.
+     - +test=limits (clearing writes with and without a new cause)
+     - open
+   * - C2
+     - A steady stream of host read misses takes all slots, so first
+       pulses and replays never start and writes stop.
+     - high
+     - Any waiting request other than a host read takes the slot after
+       each read line, and the starvation rule holds br_rd_ready low for a
+       pulse refused K_STARVE times.
+     - +test=storm, pipeline model
+     - open
+   * - C3
+     - A pulse withdrawn after the array took beat 0 but before beat 1
+       leaves half a pulse in the array.
+     - high
+     - arr_cancel is sent also when only beat 0 was taken, and the array
+       discards that beat.
+     - +test=cancel (offset -1), pipeline model
+     - open
+   * - C4
+     - Repeated reads of one buffered line keep its forward-pending count
+       above zero, so the entry is never released and writes to the line
+       wait for ever.
+     - medium
+     - A DONE entry takes no new hits, and reads of it are served as
+       misses.
+     - message model, +test=ordering
+     - open
+   * - C5
+     - The clock trunk from the east reaches the west end after about 3.5
+       to 4 ns, but a bridge output must reach its pin within
+       9.259 - 4.2 - 0.3 = 4.76 ns of the clock at the clk port.
+     - high
+     - Handled in the clock tree, an early branch for the bridge port
+       registers with an insertion of at most about 3.3 ns. Open until the
+       clock tree is built.
+     - first routed run (insertion and output budget at the bridge port
+       registers)
+     - open
+   * - C6
+     - Registered write ports take a second write to a line in the cycle in
+       which the plan says it is held, because br_wr_ready is still high
+       from the previous line.
+     - high
+     - br_wr_ready is low at the start of each line until the first beat's
+       address has been looked up.
+     - message model, +test=ordering
+     - open

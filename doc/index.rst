@@ -1,0 +1,10 @@
+Write-verify engine
+===================
+
+.. toctree::
+   :maxdepth: 2
+
+   spec
+   interface
+   integration
+   design_review

@@ -1,0 +1,210 @@
+Integration notes
+=================
+
+The write-verify engine is delivered as one hard block, ``wve``, for a chip
+that has one such engine between the system bus bridge and the 16-bank
+resistive array. These notes give what the chip must provide and what it
+may assume. Port timing, protocols and registers are in the interface
+specification and the block's sizes in the specification.
+
+Outline and pins
+----------------
+
+The block is a rectangle of about 2.5:1, with its long edges north and
+south. Its size is fixed at the first placement (specification, Floorplan).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 55 30
+
+   * - Edge
+     - Pins, in order
+     - Faces
+   * - North
+     - bridge write and read beats at the west end, then the array command
+       and status pins, then for each array bit i its arr_wdata[i],
+       arr_wen[i] and arr_rdata[i], ascending from west to east (about
+       1,400 signals)
+     - the bridge and the array
+   * - East
+     - AHB-Lite, irq, clk, rst_n, hclk, hresetn, scan_en, scan_mode,
+       scan_in, scan_out
+     - the fabric and the test controller
+   * - South
+     - none
+     - the pad ring
+   * - West
+     - none
+     -
+
+The north pins are on met2 and the east pins on met3, at least one routing
+track apart. The array pins of coded word k lie over line-buffer macro k,
+so the array's pins must come in the same order to keep the wires short.
+Signals use met1 to met4 inside the block. The chip must not route signals
+over the block, since met1 to met4 belong to the block and met5 carries
+its power straps.
+
+Supplies
+--------
+
+The block has one supply pair, VDD and VSS, for the standard cells and the
+SRAM macros. Its pins are the horizontal met5 straps of the chip grid,
+drawn in the block and reaching its west and east edges. The chip grid
+must continue each strap at both ends, so that it is fed from both sides.
+
+The block's static drop limit is 3% of the supply on each rail, measured
+from its met5 pins with 5 mW assumed for each SRAM macro. The chip grid's
+drop up to those pins comes on top, so the chip must budget its share
+of the total. The block's power is given in the specification (Measured
+figures) once it is measured.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 30 55
+
+   * - Clock
+     - Functional
+     - Notes
+   * - clk
+     - 108 MHz
+     - Core and all macros. Both bridge ports and the array port are
+       timed to it at the block's clk pin.
+   * - hclk
+     - 50 MHz
+     - AHB-Lite and irq, asynchronous to clk. The block synchronizes all
+       crossings.
+
+Both clocks run at 25 MHz in scan shift. The port budgets are external
+delays from the clock edge at the block's clock pin, so the bridge and the
+array must be clocked from the same clk tree with their insertion
+balanced to the block's pin. Inside the block the clk tree enters from the
+east and the bridge port registers take an early branch, so the block's
+clock insertion is part of the block's budget.
+
+Resets
+------
+
+rst_n resets the clk domain and hresetn the hclk domain. Both are active
+low. They may be asserted at any time, without a clock, and are released
+inside the block through a synchronizer in their own domain, so they may
+rise at any time too. Both clocks must run while either reset is asserted,
+and each reset must be held for at least its minimum length (specification,
+Clocks, modes and resets).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - Reset
+     - While it is asserted
+   * - rst_n
+     - The bridge ports take nothing, arr_cmd_valid and arr_cancel are 0,
+       and the AHB slave answers ERROR.
+   * - hresetn
+     - The AHB slave is idle with hreadyout high, and the core keeps
+       working.
+
+At reset the SoC must do these things:
+
+* Hold scan_en and scan_mode at 0 for functional operation.
+* Reset the bridge's write and read channels with rst_n. A line or read
+  interrupted by rst_n is lost, and the first transfer after reset is taken
+  as the start of a new line or request.
+* Reset the array with rst_n, or make sure that the array discards a pulse
+  beat 0 that is followed neither by beat 1 nor by arr_cancel at the next
+  edge. rst_n cuts a pulse between its beats, and it may fall close to an
+  edge of clk, so the array must ignore a command sampled in that cycle.
+* Keep the bridge from sending writes until firmware has set up the engine.
+  CTRL.ENABLE is 1 after reset, but the region table is undefined until
+  firmware writes it.
+
+Firmware then writes the region table for the regions in use, sets
+LOOP.VERIFY_WAIT from the array's pulse time, sets WEIGHTS, AMP_STEP and
+AMP_MAX if the defaults do not suit the array, enables the interrupts it
+wants, and lets traffic start.
+
+Array
+-----
+
+The block assumes an array that behaves as the interface specification
+(Array port) describes, and in particular these things:
+
+* All reads return in command order, at a fixed latency from 2 to 8
+  cycles, with arr_rvalid high for each beat.
+* A read taken at an edge returns the cells as they were at that edge,
+  even when a pulse to the same bank is taken at the next edge.
+* A pulse is two beats at consecutive edges. The bank raises
+  arr_bank_busy from the edge after beat 1 for its pulse time and takes no
+  command while busy.
+* LOOP.VERIFY_WAIT lies from the pulse time to the pulse time plus 2
+  cycles. The engine times its cancels from that register, so a longer
+  verify wait can send a cancel after the pulse has ended.
+* arr_cancel aborts a running pulse, or discards a beat 0 whose beat 1 has
+  not come, and frees the bank from the next edge. A cancelled pulse may
+  leave its cells partly programmed, and the engine programs them again.
+* The pulse amplitudes arr_set_amp and arr_reset_amp are codes from 0 to
+  255 whose meaning belongs to the array.
+
+Scan
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - Mode
+     - scan_en, scan_mode
+     - Use
+   * - func
+     - 0, 0
+     - functional operation
+   * - shift
+     - 1, 1
+     - scan shift at 25 MHz on both clocks
+
+The block has 32 chains, scan_in[i] to scan_out[i]. Chains 0 to 30 are on
+clk and chain 31 is on hclk. The chain lengths are listed with the
+delivered views. With scan_mode = 1 the reset
+synchronizers are bypassed and the flops take the raw rst_n and hresetn,
+which must be held high while shifting. scan_en forces the clock gates
+open. Capture runs with scan_en = 0 and scan_mode = 1 at the shift rate,
+and since the crossings between clk and hclk are not timed in test, the
+test program pulses the two clocks in separate capture cycles.
+
+Views
+-----
+
+Two revisions are delivered: the base and the metal-only respin carrying
+Change A (equal-cost words keep their flip bit) and Change B (a control bit
+that stops host reads from cancelling a line in its third or later
+iteration). The respin changes no layer below mcon, so both share one
+placement and one LEF. The Makefile builds these views from the
+repository.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - View
+     - Content
+   * - GDS
+     - layout of each revision, macros merged
+   * - LEF
+     - abstract with pins, met5 supply straps and obstructions on met1 to
+       met4
+   * - Liberty
+     - timing model of the routed block at ss 100 C 1.60 V, tt 25 C 1.80 V
+       and ff -40 C 1.95 V
+   * - Netlist
+     - routed Verilog netlist of each revision, spare cells included
+   * - SPEF
+     - extracted parasitics of each revision per corner
+   * - SDC
+     - constraints of the func and shift modes
+
+The SRAM macros have typical Liberty only, so any figure in these views
+that rests on their paths is an estimate. A map of the spare cells that
+remain after the respin comes with the respin's views.

@@ -1,0 +1,1031 @@
+Write-verify engine specification
+=================================
+
+The write-verify engine (``wve``) programs 64-byte host lines into the
+16-bank resistive array of the controller SoC and reads them back for the
+host. Host writes from the system bus bridge wait in a 64-entry line buffer
+while the engine pre-reads the old line from the array. A differential
+encoder then codes each 32-bit word for the cheapest program and hands the
+coded line to one of ``NUM_LANES`` verify lanes. A lane pulses the cells that
+must change, reads them back, and pulses the failing cells again at a higher
+amplitude until the line passes or its iterations run out. Host reads are
+answered from the line buffer when the line is held there and from the array
+otherwise.
+
+The block is one flat level with top module ``wve``, built in
+sky130_fd_sc_hd with eleven SRAM macros of the kit's sky130_sram_macros and
+clocked at 108 MHz. Its registers are on AHB-Lite at 50 MHz. The ports,
+protocols and registers are given in the interface specification, and the
+chip-level needs in the integration notes.
+
+Sizes and parameters
+--------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Value
+   * - Line
+     - 512 data bits, 16 words of 32 bits
+   * - Coded word
+     - 33 bits, the 32 stored data bits and a flip bit
+   * - Bridge beat
+     - 256 bits (8 words), two beats a line
+   * - Array beat
+     - 264 bits (8 coded words), two beats a line
+   * - Line address
+     - 16 bits, bank = addr[3:0], row = addr[15:4]
+   * - Region
+     - 64 lines, region = addr[15:6], 1024 regions
+   * - Entries
+     - 64, one per line address at most
+   * - Read queue
+     - 8 lines, answered in request order
+   * - Lanes
+     - ``NUM_LANES``, planned 8, accepted 2 to 10
+   * - Scan chains
+     - ``SCAN_CHAINS`` = 32, chains 0 to 30 on clk and chain 31 on hclk
+   * - Program loop
+     - at most 192 cycles from one load of a lane to the next, for a line
+       that passes on its fourth iteration
+   * - Write throughput
+     - one line per 192 / ``NUM_LANES`` cycles (24 with 8 lanes)
+   * - Read throughput
+     - one line per 2 cycles for misses to free banks while no write traffic
+       is queued
+
+The size figure used throughout is the synthesized netlist's logic cells,
+counted with scan flops and clock gates and without buffers, ties and spare
+cells.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 50 10 18
+
+   * - Module
+     - Function
+     - Clock
+     - Placement
+   * - ``wve_host_wr``
+     - Bridge write port, entry claim and the same-line rule, write buffer
+     - clk
+     - NW corner
+   * - ``wve_entry_table``
+     - 64 entries, hit lookup for reads and writes, pre-read and encoder
+       candidates
+     - clk
+     - NW corner
+   * - ``wve_lbuf``
+     - Eight ``wve_sram_256x32`` macros, their input and capture registers
+     - clk
+     - south row
+   * - ``wve_encoder``
+     - Eight word encoders in five stages and the staging register
+     - clk
+     - above each macro
+   * - ``wve_lane``
+     - Coded target and failing mask (528 bits each), verify compare,
+       mask-empty detect and failing-cell count
+     - clk
+     - bit-sliced under the array pins
+   * - ``wve_lane_ctrl``
+     - Lane state, bank, row, iteration count, amplitudes, pulse stage
+     - clk
+     - NW corner
+   * - ``wve_pulse_gather``
+     - Selects one lane's pulse beat per array bit, array data pin registers
+     - clk
+     - under the array pins
+   * - ``wve_sched``
+     - Bank scheduler for host reads, pre-reads, pulses and verify reads,
+       pulse stages and cancel
+     - clk
+     - NW corner
+   * - ``wve_host_rd``
+     - Bridge read port, in-order read queue, hit forwarding, flip decode,
+       response path
+     - clk
+     - north strip to NW
+   * - ``wve_region``
+     - Two ``wve_sram_1024x8`` macros with the SET and RESET starting
+       amplitude of each region
+     - clk
+     - west column
+   * - ``wve_fail_log``
+     - One ``wve_sram_256x32`` macro holding a circular log of exhausted
+       lines
+     - clk
+     - west column
+   * - ``wve_regs``
+     - Control and status registers, region table and log windows
+     - clk
+     - NW corner
+   * - ``wve_ahb``
+     - AHB-Lite slave, request and acknowledge handshake, core-in-reset and
+       irq synchronizers
+     - hclk
+     - east edge
+   * - ``wve_clock_gate``, ``wve_sync``, ``wve_reset_sync``
+     - Wrappers for the kit's scan clock gate (sdlclkp), the two-flop
+       synchronizer and the reset synchronizer
+     - both
+     - with their users
+
+Each module sits in a file named after it. SRAMs, clock gates and
+synchronizers are instantiated only through their wrappers.
+
+Data flow
+---------
+
+Writes
+~~~~~~
+
+A host line arrives as two bridge beats. The port registers the line's
+address, looks it up in the entry table, and raises ``br_wr_ready`` only
+when the line may proceed. At the edge that raises it, the line claims an
+entry, either a free one (state NEW) or the entry that already holds the
+line if the encoder has not picked it, no reads are pending on it and its
+previous line is no longer filling. The write is ordered at that edge. The
+entry's filling bit is set from the claim until beat 1 is in the SRAM. Both
+beats are written to the new half of the line buffer through port 0 of the
+eight macros, macro k holding word k of each beat.
+
+The scheduler then pre-reads the old line from the array (state PREREAD).
+The old stored bits go to the old half of the line buffer and the 16 old flip
+bits to the entry, since a 264-bit coded beat does not fit the 256-bit
+buffer. When both beats are in, the entry is READY.
+
+Encoder
+~~~~~~~
+
+The encoder picks a READY entry that is not filling (state PICKED), reads
+its new and old beats, and codes each word. For new data N, old stored bits
+O, old flip bit fo and the weights WS (SET) and WR (RESET) from the WEIGHTS
+register, it forms these counts and costs::
+
+   a     = popcount(~O & N)      cells that go 0 to 1 without inversion
+   b     = popcount(O & ~N)      cells that go 1 to 0 without inversion
+   z     = popcount(~O)          zeros in the old stored bits
+   cost0 = WS*a + WR*b + (fo ? WR : 0)
+   cost1 = WS*(z - a) + WR*((32 - z) - b) + (fo ? 0 : WS)
+   inv   = cost1 < cost0
+   eq    = cost1 == cost0
+
+The base revision stores f = inv, so an equal cost keeps the word
+uninverted. The coded stored bits are C = f ? ~N : N and the coded word is
+{f, C}. Only cells that change are enabled, with en[31:0] = C ^ O and
+en[32] = f ^ fo. Each word with eq = 1 adds one to the EQCOUNT register.
+Change A of the respin replaces f = inv by f = (eq ? fo : inv), and the
+equal-cost flag that it needs is already a net of the base.
+
+The encoder has five stages (capture of N, O and fo, the 16-bit half counts,
+their sums, the weighted costs, then compare and select) and writes the
+coded target and enable mask of a whole line (2 beats of 264 bits each) into
+the staging register with the line's entry, address, bank and row. It fills
+the staging register while the lanes run, so a lane that frees is loaded in
+one cycle.
+
+Lanes
+~~~~~
+
+A loaded lane holds target[527:0] and mask[527:0] (beat 0 in bits 263 to 0)
+and makes its first pulse request in its load cycle. A line whose enable
+mask is all zero needs no pulse, and its lane and entry are released at once
+without an array access.
+
+Iteration k (counting from 0) sends a pulse of both beats, with arr_wdata
+the target beat and arr_wen the mask beat, at the amplitudes::
+
+   set_amp   = min(set_start   + k*SET_STEP,   SET_MAX)
+   reset_amp = min(reset_start + k*RESET_STEP, RESET_MAX)
+
+Here set_start and reset_start come from the region table at region =
+addr[15:6], and the steps and maxima from the AMP_STEP and AMP_MAX
+registers. When the verify wait set by VERIFY_WAIT has passed, the lane
+requests two verify reads of the same bank and row, which are granted once
+the bank is free. For each cell it keeps mask &= (rdata != target). An
+empty mask releases the lane and the entry (state DONE). A mask that is not
+empty after iteration ITER_LIMIT - 1 exhausts the line. The lane then writes
+a fail-log entry and releases. Otherwise iteration k + 1 begins. Its pulse
+request is made no earlier than ITER_PERIOD cycles after the request of
+iteration k, and no earlier than the verify compare of iteration k is done.
+
+A pulse that is cancelled for a host read does not count. The lane replays
+it with the same amplitudes, and a replayed pulse cannot be cancelled again,
+so all lanes progress under any read stream.
+
+A DONE entry waits until its forward-pending count is zero and is then
+FREE.
+
+Reads
+~~~~~
+
+A host read is registered at the port and looked up in the next cycle. It
+hits when an entry that is not DONE holds its line. Each read joins the
+8-line read queue in request order. A hit raises the entry's forward-pending
+count and, at the queue head, reads the new half of the line buffer and
+returns it unchanged, since host data is stored uncoded. A hit on a filling
+entry waits at the head until the fill is done. A miss sends two read
+commands to the array and returns each word decoded by its flip bit
+(data = flip ? ~stored : stored).
+
+An entry is neither released nor replaced while its forward-pending count is
+not zero. A DONE entry takes no new hits, so a read of a DONE line is a miss
+and the entry is released once the reads already queued on it are done. A
+write that waits only because reads are pending on its entry holds
+``br_rd_ready`` low until those reads are done, so that a read stream cannot
+keep the write out.
+
+Line buffer port 0
+~~~~~~~~~~~~~~~~~~
+
+Each line takes 8 port-0 cycles (2 new writes, 2 old writes, 4 encoder
+reads) against one line every 24 cycles. Port 0 is shared by fixed priority
+in each cycle:
+
+#. pre-read return data, which arrives at a time fixed by the read it
+   answers and is never refused
+#. host write beats
+#. hit-forward reads for the head of the read queue
+#. encoder reads
+
+A host write beat that loses waits in the write buffer behind the pin
+register, and a new line is not started while that buffer is nearly full.
+Read data is valid after the macro's falling edge and is captured at the
+next rising edge in a register beside the macro. Port 1 of each macro is
+tied off (csb1 high, clk1 low, addr1 zero).
+
+Fail log and region table
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The fail log is one 256x32 macro used as a circular buffer of exhausted
+lines. When it holds 256 unread entries, a new exhausted line is not logged
+and STATUS.LOG_OVERFLOW is set. The region table is two 1024x8 macros, one
+giving the SET and one the RESET starting amplitude, read together at the
+region of the line being staged. Its contents are undefined after reset and
+firmware must write them before enabling traffic.
+
+Memories
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 40 8 36
+
+   * - Use
+     - Macro
+     - Count
+     - Words
+   * - Line buffer
+     - sky130_sram_1kbyte_1rw1r_32x256_8
+     - 8
+     - address = {entry[5:0], old, beat}, old = 1 for the pre-read half
+   * - Region table
+     - sky130_sram_1kbyte_1rw1r_8x1024_8
+     - 2
+     - one word per region
+   * - Fail log
+     - sky130_sram_1kbyte_1rw1r_32x256_8
+     - 1
+     - one entry per exhausted line
+
+The macros have typical Liberty only. Their paths are derated 10% at the
+slow corner, and figures resting on them are estimates.
+
+Pipeline
+--------
+
+Every port is registered at the pin, inputs and outputs alike, except the
+clocks, the resets, scan_en, scan_mode and scan_in. The one exception is
+the start of an AHB transfer. The slave's state and ahb_hreadyout registers
+are loaded from the address-phase pins (ahb_hsel, ahb_htrans, ahb_hready) at
+the edge that ends the address phase, because AHB-Lite needs a wait state in
+the first data-phase cycle. The AHB budget leaves more than half of the hclk
+period for those few gates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Path
+     - Stages
+   * - SRAM read
+     - macro inputs from flops, data after the falling edge (about 5.2 ns
+       with the typical view derated 10%), captured at the next rising edge
+       beside the macro with nothing else in the stage
+   * - Encoder
+     - capture, 16-bit half counts of SET, RESET and old zeros, their sums,
+       weighted costs, compare and select (inv and eq), staging register per
+       word column
+   * - Verify
+     - arr_rdata pin register, compare and mask update in the column,
+       per-word OR registered, OR of the 16 words registered
+   * - Pulse
+     - grant registered at the scheduler, select replicated per word column,
+       output register at the pin
+   * - Host read
+     - pin register, flip decode registered per word, up to 4 mm westward in
+       a stage of its own, forward select, output register at the pin
+   * - Write data
+     - pin register, eastward in up to two repeater stages, SRAM input
+       register at the macro
+   * - Cancel
+     - br_rd_* pin register, then in one cycle the entry-table lookup and
+       the compare of the read's bank with every lane's bank and pulse stage,
+       loading the arr_cancel output register
+
+Stage budget
+~~~~~~~~~~~~
+
+The budget for logic and wire in one register stage is taken at the slow
+corner (ss, 100 C, 1.60 V) from the kit's sky130_fd_sc_hd__sdfrtp_1, the
+scan flop that the registers become. The figures are read from its
+Liberty tables at these points:
+
+* clock-to-output, CLK to Q falling (the larger edge), at a clock
+  transition of 0.2236 ns and a load of 0.0140 pF (the fourth index of
+  each axis), 0.833 ns
+* setup of D falling, interpolated between the table's first two points
+  (0.01 and 2.5 ns) to 0.2236 ns on both the clock and the data pin,
+  0.685 ns
+
+The 5% on-chip variation derates the launched path (clock-to-output, logic
+and wire) by 1.05.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - Term
+     - ns
+     - Left, ns
+   * - Clock period
+     - 9.259
+     - 9.259
+   * - Setup uncertainty
+     - 0.300
+     - 8.959
+   * - Setup of D
+     - 0.685
+     - 8.274
+   * - Remove the 5% derate (divide by 1.05)
+     -
+     - 7.880
+   * - Clock-to-output
+     - 0.833
+     - 7.047
+
+A stage whose launch and capture clocks part at a leaf branch therefore has
+about 7.0 ns for logic and wire. Where the two clocks part near the root,
+the clock path after the split is derated too (late for the launch, early
+for the capture), which costs 0.1 ns for each nanosecond of insertion delay
+after the split. A stage across the die with 3.5 ns of insertion after the
+split has about 6.7 ns. A full adder or a 4:1 mux takes about 1.2 ns at this
+corner and buffered wire about 1 ns per mm (a planning figure until the first
+placement), so a 32-bit popcount does not fit one stage and the encoder
+counts in 16-bit halves.
+
+Program loop
+------------
+
+The loop is timed on the bench's nominal array (pulse time 30 cycles, read
+latency 4) with the LOOP register's defaults. Edge G is the one that
+registers a pulse grant, and the lane's request is made in the cycle before
+it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Edge
+     - Event
+   * - G
+     - pulse grant registered
+   * - G+2, G+3
+     - array samples pulse beats 0 and 1, the bank starts its pulse
+   * - G+4 to G+33
+     - arr_bank_busy sampled high (30 cycles)
+   * - G+34
+     - verify wait over, verify read requested, registered busy bit low
+   * - G+35
+     - verify read granted (both beats)
+   * - G+37, G+38
+     - array samples the two read commands
+   * - G+41, G+42
+     - engine samples the read beats (4 edges after each command)
+   * - G+45
+     - compare result (mask empty or not) in the lane control, three
+       cycles after beat 1 reaches the lane
+   * - G+46
+     - next pulse granted, or the line released
+
+The compare result comes ITER_PERIOD = 46 cycles after the pulse
+request, so an iteration takes 46 cycles. A line that passes on its fourth
+iteration takes three such iterations and 47 cycles more to its release.
+The free lane is seen one cycle later and loaded in the next, which gives
+186 cycles from one load of a lane to the next. The specification allows
+192, which leaves 6 cycles for grants delayed by other requests.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - Field
+     - Default
+     - Why
+   * - ITER_PERIOD
+     - 46
+     - the nominal iteration, so neither the period nor the compare holds
+       the other up
+   * - VERIFY_WAIT
+     - 32
+     - the verify request finds the bank free as soon as the busy bit has
+       fallen, and it is the largest value that keeps cancels inside the
+       pulse (see Cancel window)
+   * - ITER_LIMIT
+     - 8
+     - twice the nominal iteration count
+
+A smaller VERIFY_WAIT costs nothing with this array, because the verify
+read also waits for the busy bit. A larger one is meant for an array whose
+cells must settle after the bank is free, and it must then stay within the
+cancel window's rule.
+
+Each line uses 18 array command slots (four pulses and four verify reads
+of two beats, and a pre-read of two). With N lanes at one line per 192 / N
+cycles the port is busy 18 N / 192 of the time, which is 75% at 8 lanes and
+leaves 6 slots in 24 for host reads. At 10 lanes it is 94%, and the grant
+delays that follow leave no margin within 192, so a lane count above 8 must
+be confirmed by the workload run. The loop figure also assumes lines in
+distinct banks. Two lanes on one bank take turns at
+the bank and each waits for the other's pulse.
+
+Bank scheduler
+--------------
+
+The array has one command port for the 16 banks. Requests for it are host
+read lines (misses), pre-reads (two beats for an entry in NEW whose fill is
+done), pulses (first pulses and replays) and verify reads. A bank can be
+granted a command when its registered busy bit is 0, it took no pulse beat 1
+in the last 2 cycles (busy is seen one cycle late through the pin
+register), and no pulse of the engine to it is granted or in the command
+register. Only pulses make a bank unavailable, so reads and pre-reads to
+one bank follow each other at the port rate. A pulse is, in addition, not
+granted to a bank that has a registered read. A registered read is one in
+the port register (hit or miss, since the lookup is not yet done) or an
+unsent miss anywhere in the read queue. The two beats of a pulse are never
+split by another command.
+
+Slot rule
+~~~~~~~~~
+
+Host read lines come first. After each host read line (both beats sent), if
+any other request can be granted, the next command goes to the oldest
+waiting request that is not a host read and can be granted in that slot.
+Among requests of equal age, pulses go before verify reads and verify reads
+before pre-reads. A read stream therefore alternates with the other
+requests, one line of reads (2 slots) then one other request (2 slots).
+
+Starvation rule
+~~~~~~~~~~~~~~~
+
+A pulse is refused while its bank has a registered read. When a pulse has
+been refused K_STARVE = 4 times for that reason, the engine holds
+``br_rd_ready`` low until the pulse is granted. The reads already taken then
+drain and the pulse goes next. The count restarts for each request, so a
+replay counts its own refusals. A replay is requested at the edge that
+loads the cancel (E2) and is not granted before the cancelling read.
+
+Bounds
+~~~~~~
+
+Each command unit (a host read line, a pre-read, a verify read or a pulse)
+takes two slots, one slot a cycle. A turn under a read stream is therefore
+four slots, a read line and one other unit. The bounds hold for a read
+stream of any pattern, with Q = 8 the read queue depth, N = ``NUM_LANES``
+and the nominal pulse time, and they are checked by the storm run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Quantity
+     - Bound
+   * - A unit other than a host read, from the first cycle it is eligible
+     - 4 x (N + 1) slots, one turn for each older eligible unit of the N
+       lanes and the pre-read and one for itself
+   * - A pulse whose bank a read stream keeps held
+     - 2 x K_STARVE slots for the refusals (one in each cycle in which a unit
+       can be granted), then 4 x (Q + 1) slots for the reads already taken to
+       drain, then the first bound
+   * - A host read miss, from the edge that registers it to its last
+       command
+     - 1 cycle of lookup, 4 x (Q - 1) slots for the lines ahead of it, one
+       pulse on its bank that cannot be cancelled (pulse time plus 2
+       cycles), and its own 2 slots
+
+With N = 8 the first bound is 36 slots, the second 8 + 36 + 36 = 80 slots,
+and the third 1 + 28 + 32 + 2 = 63 cycles. The third excludes a hit ahead of
+the read that waits for its line to fill, since misses are sent in queue
+order behind hits. Array read latency and the response path come on top of
+it.
+
+Cancel window
+~~~~~~~~~~~~~
+
+A miss whose bank runs a cancellable pulse cancels it. The outcome at each
+offset of the read from the pulse grant is tabled in the interface
+specification (Array port, Cancel). The engine does not know the array's
+pulse time, so it sends arr_cancel for a running pulse only when the cancel
+register is loaded at most VERIFY_WAIT - 3 edges after the edge that took
+beat 1. With VERIFY_WAIT at most the pulse time plus 2, the cancel then
+reaches the array while the pulse still runs. Later in the verify wait the
+read waits for the bank, as it does for a replayed pulse. A cancel after the
+pulse has ended would make the lane replay a pulse that the array had
+completed, so the cells would take two full pulses without a verify read.
+
+Protocol models
+---------------
+
+The ordering and replay rules are checked with two Murphi models, written
+ahead of the RTL at the smallest size at which requests collide. ``make
+model`` runs them outside CI, and ``make model-faults`` runs each model
+again with one of the faults below put back, where it must fail.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 15 35
+
+   * - Run
+     - States
+     - Time
+     - Result
+   * - Message model
+     - 2,237,544
+     - 40 s
+     - no error, all covers reached, drain proved
+   * - Pipeline model, any arbitration order
+     - 3,615,277
+     - 107 s
+     - no error, all covers reached
+   * - Pipeline model, specified order and wait bounds
+     - 9,455,278
+     - 170 s
+     - no error, all covers reached
+   * - Faults put back, both models
+     -
+     - about 9 min
+     - each fails with one of its expected messages
+
+Message model
+~~~~~~~~~~~~~
+
+The message model has 2 entries, 2 lines (each in its own bank), 2 lanes, a
+read queue of 2 lines, an iteration limit of 2 and 2 data values. Every
+message is one atomic step. A pulse may program any subset of its enabled
+cells, which stands for partly programmed cells. The model checks that a
+line has at most one entry and an entry at most one lane, that the
+forward-pending count matches the queued hits, that each read returns the
+newest write accepted before it (exhausted lines aside) and in request
+order, that a DONE entry and a held write wait only for reads already
+queued, and that the engine drains.
+
+It leaves out time (same-cycle cases rest on the rule that a read looked
+up in the same cycle as a write is ordered first), bank busy and cancels,
+the flip encoding (left to the reference model and its vectors), port-0
+arbitration and the write buffer, the two beats of a buffer or array read
+(one step each), the full sizes, more than one line at a time at the write
+port, and reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Fault put back
+     - Failure found
+   * - br_wr_ready raised before the lookup (C6)
+     - a held same-line line is taken while its entry is filling
+   * - new hits on a DONE entry (C4)
+     - bound on reads while an entry is DONE exceeded
+   * - the encoder picks a filling entry (R5)
+     - beat 0 written to a picked entry
+   * - release or replacement with reads pending (R4)
+     - forward from an entry that no longer holds the line
+   * - a hit answered ahead of older reads (R4)
+     - response ahead of an older read
+   * - entry reserved and write ordered at the beat 0 transfer
+     - beat 0 for an entry that may no longer be replaced
+   * - a same-line write replacing a filling entry
+     - beat 1 while the entry has a fill outstanding
+   * - pulses not blocked by a queued miss
+     - a read returns other data than the newest write before it
+   * - reads not held for a write held on reads
+     - bound on reads while a write is held exceeded
+   * - misses that also wait for lanes on their bank
+     - deadlock
+
+Its counterexamples settled these rules, which the sections above state:
+
+* A write's entry is reserved, and the write ordered, at the edge that raises
+  br_wr_ready for its beat 0.
+* A read and a write of one line looked up in the same cycle order the read
+  first.
+* A same-line write replaces an entry only when it is not filling.
+* br_rd_ready is low while a write is held only by its entry's
+  forward-pending count.
+* A registered read that blocks pulse grants is the read in the port
+  register (hit or miss) or an unsent miss anywhere in the read queue.
+
+Pipeline model
+~~~~~~~~~~~~~~
+
+The pipeline model steps the scheduler, the lanes' pulse stages, the read
+queue and the array by one clock edge per rule. It has 2 lanes, 2 banks, a
+read queue of 2, a read latency of 2, a pulse time of 2, VERIFY_WAIT = 4
+(the pulse time plus 2, as at full size), an iteration limit of 2 and
+K_STARVE = 4. Host reads, lane loads, pre-read requests and verify results
+are free inputs at each edge. It checks that arr_cancel goes only to a bank
+holding a pulse or half a pulse, for a miss to that bank registered two
+edges before, that no pulse beat reaches a bank after a miss to it is
+registered and before it is sent, that a bank takes no second pulse without
+a verify read, no command while busy and no command at the edge of its
+cancel, that an iteration is cancelled at most once, and that every request
+is granted within a bound.
+
+It leaves out data, entries, host writes and responses (the message
+model's part), ITER_PERIOD, queued hits (a hit blocks a grant only in its
+lookup cycle), read latencies of 3 to 8, the encoder and lane load (free
+inputs), Change B, the AHB side and resets. The run with any arbitration
+order has no starvation hold, so its safety results hold for every order.
+The run with the specified order has host read misses only and verify
+reads that always pass.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Fault put back
+     - Failure found
+   * - arr_cancel for a pulse in any stage, no beats withdrawn (R2)
+     - arr_cancel to a bank with no pulse
+   * - arr_cancel only after both beats are sampled (C3)
+     - pulse beat reaches a bank after a miss to it
+   * - a pulse granted to a bank with a registered read (R2)
+     - pulse beat reaches a bank after a miss to it
+   * - a replayed pulse cancelled again
+     - an iteration cancelled twice
+   * - host read lines always first (R7)
+     - verify read or pre-read wait bound exceeded
+   * - no br_rd_ready hold after K_STARVE refusals (C2)
+     - pulse wait bound exceeded
+   * - a running pulse cancellable until its verify wait ends
+     - arr_cancel to a bank with no pulse
+   * - a hit that cancels like a miss (R3)
+     - arr_cancel that no miss asked for
+   * - a bank granted in the 2 cycles after it took beat 1
+     - command to a busy bank
+
+At its size the model's worst waits from request to grant are 29 cycles for
+a pulse, 17 for a verify read, 24 for a pre-read and 11 for a host read
+miss. The read figure equals the third bound of the Bounds table at that
+size. The other waits include time in which the request cannot be granted
+(its bank busy with another lane's pulse), which the first two bounds do
+not count.
+
+Clocks, modes and resets
+------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 15 40 30
+
+   * - Clock
+     - Port
+     - Functional
+     - Scan shift
+   * - clk
+     - clk
+     - 9.259 ns (108 MHz), all logic but the AHB slave, all macros
+     - 40 ns
+   * - hclk
+     - hclk
+     - 20 ns (50 MHz), asynchronous to clk
+     - 40 ns
+
+The modes are ``func`` (scan_en = 0, scan_mode = 0) and ``shift``
+(scan_en = 1, scan_mode = 1), with one constraint file each. The functional
+crossings are these:
+
+* the AHB request level into clk and the acknowledge level into hclk, each
+  through a two-flop synchronizer, with address, write data and read data in
+  holding registers that have no reset and load only with a request or an
+  acknowledge
+* the core-in-reset flag into hclk, through a two-flop synchronizer whose
+  asynchronous set is the raw rst_n
+* the irq level into hclk, through a two-flop synchronizer
+
+Each domain has an active-low reset, asserted asynchronously and released
+through a two-flop reset synchronizer in that domain. With
+scan_mode = 1 the synchronizers are bypassed and the raw pin resets the
+flops. Both clocks must run during either reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 22 66
+
+   * - Reset
+     - Minimum length
+     - What it does alone
+   * - rst_n
+     - 16 clk cycles (148 ns)
+     - All clk registers return to their reset values. Entries, lanes and
+       the read queue are emptied and lines in flight are lost (the array
+       may hold a partly programmed line). No response is sent for reads not
+       yet answered. br_wr_ready and br_rd_ready are low during reset and for
+       at least the 2 cycles of the reset synchronizer after it. The AHB slave
+       answers ERROR while the core-in-reset flag is set, and ends an access
+       that waits for the acknowledge with ERROR. The length covers 4 hclk
+       cycles, so that the flag is seen in hclk and a waiting access is
+       ended.
+   * - hresetn
+     - 4 hclk cycles (80 ns)
+     - The slave returns to idle with hreadyout high and drops its request.
+       An access already in flight completes in clk, its acknowledge is
+       ignored, and the slave raises a new request only once the
+       synchronized acknowledge reads low. No register changes except by
+       that access. The length lets the clk side see the request fall and
+       drop its acknowledge before the acknowledge synchronizer leaves
+       reset.
+
+Scan
+~~~~
+
+Full scan uses the kit's scan flops in 32 chains, chains 0 to 30 on clk and
+chain 31 on hclk, at most 1,000 flops a chain. The chains are stitched by
+location after the first global placement, so scan_out is tied low in the
+RTL. The clock gates are the kit's sdlclkp with SCE on scan_en. They gate
+the lane target and mask loads, entry-table writes, encoder stages and
+register banks, and each enable comes from a flop, so it is glitch-free
+through the latch.
+
+Floorplan
+---------
+
+Width budget
+~~~~~~~~~~~~
+
+The outline is a rectangle of about 2.5:1 at 55% utilization, counting
+standard cells, spares, taps and macros over the core. The kit's macros
+total 2.123 mm2 (nine of 479.78 x 397.5 um and two of 455.3 x 446.46 um).
+For a cell area A (mm2, spares and taps included) the core is::
+
+   core area  = (A + 2.123) / 0.55
+   core width = sqrt(2.5 * core area)
+   core height = core width / 2.5
+
+The line-buffer macros stand in one row along the south edge, starting
+under array word 0. Each is turned a quarter turn so that it is 397.5 um
+wide, and every second one is mirrored. The port-0 data faces of a pair
+then share one channel, the port-0 control pins face north, the port-1 data
+faces of neighbouring pairs share a narrow channel, and the port-1 control
+pins face the south edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Term
+     - um
+   * - Eight macros of 397.5
+     - 3,180
+   * - Four port-0 channels of 60
+     - 240
+   * - Three port-1 channels of 10
+     - 30
+   * - Macro row
+     - 3,450
+   * - West column (widest macro 479.78 and its port-0 channel)
+     - 540
+   * - Row and column side by side
+     - 3,990
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Cell area
+     - Core width
+     - Core height
+   * - 1.2 mm2 (plan)
+     - 3.886 mm
+     - 1.555 mm
+   * - 1.379 mm2 (row and column just fit)
+     - 3.990 mm
+     - 1.596 mm
+   * - Measured: [to be measured, first placement]
+     - [to be measured]
+     - [to be measured]
+
+At the planned 1.2 mm2 the core is 0.10 mm narrower than row and column
+side by side. The row then ends at the east end of the core, and the two
+region-table macros and the log macro form a second tier over the west end
+of the row (1.46 mm of it, with a port-0 channel between the tables and a
+narrow gap before the log). The encoders of the words below the tier move
+north of it. With 1.379 mm2 or more, the column stands beside the row.
+
+The north edge carries the bridge beats and then the array command and
+status pins, 609 signals from the west end of the core to the west end of
+macro 0, then the array data pins, so that the pins of coded word k lie
+over macro k. At one met2 track (0.46 um) a pin these 609 pins need 280 um,
+so the core must be at least 3.45 + 0.28 = 3.73 mm wide. In the second-tier
+case they have the 0.44 mm west of the row at the planned size.
+
+Die
+~~~
+
+The core is inset 10 um from the die on all sides, which gives the port-1
+tie nets a routing-only margin on the south and west edges. At the planned
+cell area the die is 3.906 mm x 1.575 mm (6.15 mm2). The measured die is
+[to be measured, first placement].
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Region
+     - Contents
+   * - North edge
+     - bridge pins, array command and status pins, then for each array bit
+       i its arr_wdata[i], arr_wen[i] and arr_rdata[i], west to east
+   * - North strip
+     - array pin registers, lane datapath bit-sliced (bit i of every lane
+       under pin i), pulse gather, read decode
+   * - Middle
+     - encoder and staging register of word k above macro k, write bus
+       eastward, response bus westward
+   * - South edge
+     - the eight line-buffer macros in one row
+   * - West column
+     - the two region-table macros and the log macro with channels on their
+       port-0 faces, or the second tier over the row
+   * - NW corner
+     - entry table, scheduler, lane control, cancel logic, registers
+   * - East edge
+     - AHB slave and its synchronizers, clock, reset and scan pins
+
+Clock tree
+~~~~~~~~~~
+
+The clk tree is a trunk from the east pin along the long axis with balanced
+branches, and the macros' clk0 pins are balanced with the flops they face.
+At about 1 ns per mm, a trunk of 3.9 to 4.3 mm reaches the west end with
+about 3.5 to 4 ns of insertion delay.
+
+That delay breaks the bridge outputs at the west end. An output must reach
+its pin 9.259 - 4.2 - 0.3 = 4.759 ns after the clock edge at the clk port.
+The pin register's clock-to-output at the pin load is 1.04 ns (the same
+table at 0.0424 pF, the next point above the 20 fF port load), and the 5%
+derate applies to insertion and register together, so the insertion may be
+at most 4.759 / 1.05 - 1.04 = 3.49 ns before any wire. The bridge port
+registers therefore take an early branch from the trunk with an insertion of
+at most about 3.3 ns. The same arithmetic with the array's 3.7 ns budget
+gives at most 3.97 ns, so the array output registers need a limit of about
+3.8 ns.
+
+The early branch leaves the bridge registers up to about 0.7 ns ahead of the
+core flops next to them. Stages from the core into a bridge output register
+lose that skew from their budget, and stages from a bridge input register
+into the core need hold repair for it. All input ports have a minimum delay
+of 0 ns, so each input pin register needs a pin-to-D delay above its clock
+insertion at the fast corner. The hold cells that this takes are
+[to be measured, first routed run].
+
+Spare cells
+~~~~~~~~~~~
+
+A spare set holds two each of NAND2, NOR2, XOR2, MUX2, INV and BUF, two
+antenna diodes left unconnected, two resettable scan flops (sdfrtp_1, reset
+pin on the domain's reset) and a tie cell, 154 um2 in all. The flops sit on
+the leaves of clk, and of hclk in the east, and on the scan chains. The sets
+stand on a square grid, each in the middle of its square, and together take
+3% of the cell area::
+
+   pitch = sqrt(open core area * set area / (0.03 * cell area)), at most 200 um
+
+A set then reaches every spot of its square within pitch / sqrt(2), which is
+141 um at the 200 um limit. At the planned size the open core (core less
+macros) is 3.92 mm2, the pitch 129 um, the reach 92 um and the count about
+234 sets. Squares that fall on a macro lose their set, so each macro
+channel takes sets of its own along its middle at the grid pitch. A set in
+a 60 um channel reaches 147 um along it, so a 480 um channel needs at least
+two. The narrow port-1 channels hold no cells, and their tie cells stand
+north of the row. Reach is measured on the placed design by the spare reach
+script, not inferred from the pitch.
+
+The two respin changes are planned into the layout. Change A needs about 3
+spare gates a word next to each word's compare. Change B adds a control
+register bit that stops host reads from cancelling a line in its third or
+later iteration. The cancel logic and lane iteration counters sit in the NW
+corner with spare sets beside them, and the control register that takes the
+bit already has a write strobe.
+
+Power grid
+~~~~~~~~~~
+
+Signals route on met1 to met4. The block's grid is met1 rails and met4
+straps. met5 carries the chip grid's horizontal straps, drawn in the block
+with the block's VDD and VSS pins on them and fed at both ends of each
+strap where the chip grid continues. The macros' rings are on met3 and met4,
+and each turned macro is joined by met5 straps laid over its ring's met4
+sides.
+
+The static drop limit is 3% of 1.60 V, 48 mV on each rail, measured from
+the block's met5 pins. The chip grid's drop up to those pins is the chip's
+share. Each SRAM macro is taken to draw 5 mW, 55 mW in all (34.4 mA). The
+48 mV is shared out as 24 mV on the met5 straps, 16 mV on met4 and the vias,
+and 8 mV on the met1 rails.
+
+A met5 strap fed at both ends and loaded evenly drops I x R / 8 at its
+middle. With the current I_total spread over straps of width w at pitch p
+across the core height, the met5 share holds when::
+
+   w / p >= I_total * 0.0285 ohm * (core width / core height) / (8 * 24 mV)
+
+For a 2.5:1 core this is w / p >= 0.37 x I_total (in A). The macros alone
+draw 34.4 mA, for which 1.6 um straps need a pitch of at most 125 um. At
+100 mA (160 mW) the pitch must be 43 um or less. The met5 pitch is therefore
+set from the block's power, which is [to be measured, first routed run with
+the workload activity], and the drop is measured by the sign-off run.
+
+Lane count
+----------
+
+``NUM_LANES`` is set once, at the first synthesis, to the value in 2 to 10
+whose logic cell count comes nearest 78,000. About half of the cells are in
+the lanes, so one lane is about 4,900 cells at the planned 8. The planned
+value stays unless the first synthesis finds another nearer.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Figure
+     - Value
+   * - Logic cells at NUM_LANES = 8
+     - [to be measured, first synthesis]
+   * - Cells per lane (difference of two lane counts)
+     - [to be measured, first synthesis]
+   * - NUM_LANES chosen
+     - [to be set from the first synthesis]
+
+Measured figures
+----------------
+
+Apart from the protocol models, nothing has been run yet. The targets
+above stand until these slots are filled from the runs named.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Figure
+     - Target
+     - Measured
+   * - Protocol models
+     - pass, and fail with each fault
+     - passed, each fault fails (Protocol models)
+   * - Loop cycles (write cycles per line x lanes)
+     - at most 192
+     - [to be measured, workload run]
+   * - Read cycles per line
+     - at most 2
+     - [to be measured, reads run]
+   * - Cancel edges from read to array
+     - at most 3
+     - [to be measured, cancel run]
+   * - Lane and read waits under a read stream
+     - the bounds above
+     - [to be measured, storm run]
+   * - Cell area and utilization
+     - 1.2 mm2, 55%
+     - [to be measured, first placement]
+   * - Worst spare reach
+     - at most 150 um
+     - [to be measured, spare reach script]
+   * - Clock insertion at bridge and array port registers
+     - about 3.3 and 3.8 ns
+     - [to be measured, first routed run]
+   * - Worst setup slack at the slow corner
+     - 0 ns or more
+     - [to be measured, first routed run]
+   * - Static drop per rail
+     - at most 48 mV
+     - [to be measured, sign-off run]
+   * - Longest scan chain
+     - at most 1,000 flops
+     - [to be measured, chain stitching]
