@@ -69,6 +69,9 @@ module wve #(
 
     localparam LN = NUM_LANES;
 
+    // Pulse time of the array in cycles; a running pulse is cancelled only within it
+    localparam PULSE_TIME = 30;
+
     integer n;
 
     // Reset synchronizers
@@ -219,10 +222,10 @@ module wve #(
     );
 
     // Entry table
-    wire        wr_lookup_valid, wr_hit, wr_hit_open, wr_free_valid, wr_claim_ok;
+    wire        wr_lookup_valid, wr_hit, wr_hit_open, wr_hit_wait, wr_free_valid, wr_claim_ok;
     wire [15:0] wr_lookup_addr;
     wire [5:0]  wr_hit_index, wr_free_index;
-    wire        wr_claim, wr_unclaim, wr_alloc, wr_fill_done;
+    wire        wr_claim, wr_alloc, wr_fill_done;
     wire [5:0]  wr_claim_index, wr_alloc_index, wr_fill_index;
     wire [15:0] wr_alloc_addr;
     wire        rd_lookup_valid, rd_hit, fwd_done;
@@ -263,10 +266,10 @@ module wve #(
         .wr_hit               (wr_hit),
         .wr_hit_index         (wr_hit_index),
         .wr_hit_open          (wr_hit_open),
+        .wr_hit_wait          (wr_hit_wait),
         .wr_free_valid        (wr_free_valid),
         .wr_free_index        (wr_free_index),
         .wr_claim             (wr_claim),
-        .wr_unclaim           (wr_unclaim),
         .wr_claim_index       (wr_claim_index),
         .wr_claim_ok          (wr_claim_ok),
         .wr_alloc             (wr_alloc),
@@ -321,11 +324,11 @@ module wve #(
         .et_hit        (wr_hit),
         .et_hit_index  (wr_hit_index),
         .et_hit_open   (wr_hit_open),
+        .et_hit_wait   (wr_hit_wait),
         .et_free_valid (wr_free_valid),
         .et_free_index (wr_free_index),
         .et_claim_ok   (wr_claim_ok),
         .claim         (wr_claim),
-        .unclaim       (wr_unclaim),
         .claim_index   (wr_claim_index),
         .alloc         (wr_alloc),
         .alloc_index   (wr_alloc_index),
@@ -655,7 +658,7 @@ module wve #(
                 .fail_count  (fail_count)
             );
 
-            wve_lane_ctrl u_ctrl (
+            wve_lane_ctrl #(.PULSE_TIME(PULSE_TIME)) u_ctrl (
                 .clk            (clk),
                 .rst_n          (core_rst_n),
                 .iter_period    (iter_period),

@@ -13,12 +13,12 @@ module wve_entry_table #(
     output wire                 wr_hit,
     output wire [5:0]           wr_hit_index,
     output wire                 wr_hit_open,
+    output wire                 wr_hit_wait,
     output wire                 wr_free_valid,
     output wire [5:0]           wr_free_index,
 
     // write commands
     input  wire                 wr_claim,
-    input  wire                 wr_unclaim,
     input  wire [5:0]           wr_claim_index,
     output wire                 wr_claim_ok,
     input  wire                 wr_alloc,
@@ -83,12 +83,13 @@ module wve_entry_table #(
     // Address compares
     reg [63:0] wr_match;
     reg [63:0] wr_open;
+    reg [63:0] wr_wait;
+    reg [63:0] unpicked;
     reg [63:0] rd_match;
     reg [63:0] free;
     reg [63:0] claim_bad;
 
     wire [63:0] claim_hot   = wr_claim ? (64'd1 << wr_claim_index) : 64'd0;
-    wire [63:0] unclaim_hot = wr_unclaim ? (64'd1 << wr_claim_index) : 64'd0;
     wire [63:0] alloc_hot   = wr_alloc ? (64'd1 << wr_alloc_index) : 64'd0;
     wire [63:0] fill_hot    = wr_fill_done ? (64'd1 << wr_fill_index) : 64'd0;
     wire [63:0] fwd_hot     = fwd_done ? (64'd1 << fwd_done_index) : 64'd0;
@@ -101,9 +102,10 @@ module wve_entry_table #(
 
     always @(*) begin
         for (i = 0; i < 64; i = i + 1) begin
+            unpicked[i]  = (state[i] == ST_NEW) | (state[i] == ST_PREREAD) | (state[i] == ST_READY);
             wr_match[i]  = (state[i] != ST_FREE) & (addr[i] == wr_lookup_addr);
-            wr_open[i]   = wr_match[i] & (fwd[i] == 4'd0) & ~pick_hot[i] &
-                           ((state[i] == ST_NEW) | (state[i] == ST_PREREAD) | (state[i] == ST_READY));
+            wr_open[i]   = wr_match[i] & unpicked[i] & ~pick_hot[i] & ~fill_q[i] & (fwd[i] == 4'd0);
+            wr_wait[i]   = wr_match[i] & unpicked[i] & ~fill_q[i] & (fwd[i] != 4'd0);
             rd_match[i]  = rd_lookup_valid & (state[i] != ST_FREE) & (state[i] != ST_DONE) &
                            (addr[i] == rd_lookup_addr);
             free[i]      = state[i] == ST_FREE;
@@ -114,6 +116,7 @@ module wve_entry_table #(
     assign wr_hit       = wr_lookup_valid & (|wr_match);
     assign wr_hit_index = encode(wr_match);
     assign wr_hit_open  = |wr_open;
+    assign wr_hit_wait  = |wr_wait;
     assign wr_claim_ok  = ~|claim_bad;
     assign rd_hit       = |rd_match;
     assign rd_hit_index = encode(rd_match);
@@ -154,12 +157,12 @@ module wve_entry_table #(
     assign wr_free_valid = free_valid_q;
     assign wr_free_index = free_index_q;
 
-    // Filling bits: a claim or allocation wins over a clear
+    // Filling bits: set by an allocation or a claim that no read hit, cleared by the fill
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n)
             fill_q <= 64'd0;
         else
-            fill_q <= (fill_q & ~(unclaim_hot | fill_hot)) | alloc_hot | claim_hot;
+            fill_q <= (fill_q & ~fill_hot) | alloc_hot | (claim_hot & ~claim_bad);
     end
 
     // Entries

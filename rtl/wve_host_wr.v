@@ -19,11 +19,11 @@ module wve_host_wr (
     input  wire         et_hit,
     input  wire [5:0]   et_hit_index,
     input  wire         et_hit_open,
+    input  wire         et_hit_wait,
     input  wire         et_free_valid,
     input  wire [5:0]   et_free_index,
     input  wire         et_claim_ok,
     output reg          claim,
-    output reg          unclaim,
     output reg  [5:0]   claim_index,
     output reg          alloc,
     output reg  [5:0]   alloc_index,
@@ -47,8 +47,6 @@ module wve_host_wr (
     localparam [2:0] ST_BEAT1 = 3'd3;
     localparam [2:0] ST_WAIT1 = 3'd4;
     localparam [2:0] ST_TAKE1 = 3'd5;
-
-    integer i;
 
     // Pin registers
     reg         valid_q;
@@ -84,7 +82,6 @@ module wve_host_wr (
     wire [255:0] buf_data [0:2];
     wire [5:0]   buf_entry [0:2];
     reg  [2:0]   buf_beat;
-    reg  [2:0]   buf_valid;
 
     reg  [5:0]   line_entry;
     reg          line_fresh;
@@ -119,10 +116,8 @@ module wve_host_wr (
             buf_wr    <= 2'd0;
             buf_rd    <= 2'd0;
             buf_beat  <= 3'd0;
-            buf_valid <= 3'd0;
         end else begin
             buf_count <= buf_count + {1'b0, buf_push} - {1'b0, buf_pop};
-            buf_valid <= (buf_valid & ~(buf_pop ? (3'd1 << buf_rd) : 3'd0)) | (buf_push ? (3'd1 << buf_wr) : 3'd0);
             if (buf_pop)
                 buf_rd <= (buf_rd == 2'd2) ? 2'd0 : buf_rd + 2'd1;
             if (buf_push) begin
@@ -149,24 +144,18 @@ module wve_host_wr (
     assign lb_addr = {head_entry, 1'b0, head_beat};
     assign lb_data = head_data;
 
-    // Keep filling set when a newer line of the same entry is already on its way
-    reg newer_same;
+    // Line sequencing. The entry is allocated or claimed in the cycle before br_wr_ready
+    // rises, so the write is ordered at that edge.
+    wire start     = (state == ST_IDLE) & enable & waiting & room;
+    wire go_open   = start & et_hit & et_hit_open;
+    wire go_fresh  = start & ~et_hit & et_free_valid;
+    wire claim_bad = (state == ST_CHECK) & ~line_fresh & ~et_claim_ok;
 
-    always @(*) begin
-        newer_same = (state != ST_IDLE) & (line_entry == head_entry);
-        for (i = 0; i < 3; i = i + 1)
-            if ((i[1:0] != buf_rd) & buf_valid[i] & (buf_entry[i] == head_entry))
-                newer_same = 1'b1;
-    end
-
-    // Line sequencing
-    wire start    = (state == ST_IDLE) & enable & waiting & room;
-    wire go_open  = start & et_hit & et_hit_open;
-    wire go_fresh = start & ~et_hit & et_free_valid;
-
-    assign lookup_valid = (state == ST_IDLE) & enable & waiting & room;
+    assign lookup_valid = start;
     assign lookup_addr  = addr_q;
-    assign rd_block     = go_open;
+
+    // Hold new reads while only pending reads keep the line out, so that they drain
+    assign rd_block = (start & et_hit & et_hit_wait) | claim_bad;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -174,30 +163,27 @@ module wve_host_wr (
             line_fresh  <= 1'b0;
             br_wr_ready <= 1'b0;
             claim       <= 1'b0;
-            unclaim     <= 1'b0;
             alloc       <= 1'b0;
             fill_done   <= 1'b0;
         end else begin
             claim     <= 1'b0;
-            unclaim   <= 1'b0;
             alloc     <= 1'b0;
-            fill_done <= buf_pop & head_beat & ~newer_same;
+            fill_done <= buf_pop & head_beat;
             case (state)
                 ST_IDLE: begin
                     if (go_open | go_fresh) begin
                         state      <= ST_CHECK;
                         line_fresh <= go_fresh;
                         claim      <= go_open;
+                        alloc      <= go_fresh;
                     end
                 end
                 ST_CHECK: begin
-                    if (line_fresh | et_claim_ok) begin
+                    if (claim_bad) begin
+                        state <= ST_IDLE;
+                    end else begin
                         state       <= ST_BEAT0;
                         br_wr_ready <= 1'b1;
-                        alloc       <= line_fresh;
-                    end else begin
-                        state   <= ST_IDLE;
-                        unclaim <= 1'b1;
                     end
                 end
                 ST_BEAT0: begin

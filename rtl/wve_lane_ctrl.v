@@ -1,6 +1,8 @@
 // Verify lane control
 
-module wve_lane_ctrl (
+module wve_lane_ctrl #(
+    parameter PULSE_TIME = 30
+) (
     input  wire        clk,
     input  wire        rst_n,
 
@@ -61,6 +63,7 @@ module wve_lane_ctrl (
     reg        iter_last;
     reg [7:0]  since_req;
     reg [8:0]  wait_count;
+    reg [7:0]  pulse_left;
     reg [7:0]  set_q;
     reg [7:0]  reset_q;
     reg [7:0]  set_next_q;
@@ -73,9 +76,11 @@ module wve_lane_ctrl (
     wire check_done  = (state == ST_CHECK) & check_valid & mask_empty;
     wire check_fail  = (state == ST_CHECK) & check_valid & ~mask_empty & iter_last;
     wire check_now   = check_more & period_q;
+    wire replay_now  = (state == ST_RUN) & cancel;
 
+    // Request a replay in the cycle of the cancel; the cancelling read keeps it from a grant
     assign idle = state == ST_IDLE;
-    assign preq = ((state == ST_PREQ) & ~pgrant) | check_now;
+    assign preq = ((state == ST_PREQ) & ~pgrant) | check_now | replay_now;
     assign vreq = (state == ST_VREQ) & ~vgrant;
 
     // Request fields, from the registers of the line
@@ -87,8 +92,9 @@ module wve_lane_ctrl (
     assign set_amp   = set_q;
     assign reset_amp = reset_q;
 
-    // Cancellable while the pulse is sure to be running when the cancel reaches the array
-    assign run_ok = (state == ST_RUN) & ~replay & (wait_count >= 9'd3);
+    // Cancellable while the pulse is sure to be running when the cancel reaches the array:
+    // the cancel must arrive within the array's pulse time and before the verify wait ends
+    assign run_ok = (state == ST_RUN) & ~replay & (wait_count >= 9'd3) & (pulse_left != 8'd0);
 
     // Saturated next amplitudes
     wire [8:0] set_sum   = {1'b0, set_q} + {1'b0, set_step};
@@ -109,15 +115,16 @@ module wve_lane_ctrl (
             since_req    <= 8'd0;
             period_q     <= 1'b0;
             wait_count   <= 9'd0;
+            pulse_left   <= 8'd0;
             release_line <= 1'b0;
             log_req      <= 1'b0;
         end else begin
             release_line <= 1'b0;
             // Count cycles since the request; period_q says the count has reached ITER_PERIOD
-            if ((idle & load) | check_now) begin
+            if ((idle & load) | check_now | replay_now) begin
                 since_req <= 8'd1;
                 period_q  <= iter_period <= 8'd1;
-            end else if (((state == ST_RUN) & cancel) | ((state == ST_NEXT) & period_ok)) begin
+            end else if ((state == ST_NEXT) & period_ok) begin
                 since_req <= 8'd0;
                 period_q  <= iter_period <= 8'd0;
             end else begin
@@ -125,8 +132,11 @@ module wve_lane_ctrl (
                     since_req <= since_req + 8'd1;
                 period_q <= period_ok;
             end
-            if (state == ST_RUN)
+            if (state == ST_RUN) begin
                 wait_count <= wait_count - 9'd1;
+                if (pulse_left != 8'd0)
+                    pulse_left <= pulse_left - 8'd1;
+            end
             case (state)
                 ST_IDLE: begin
                     if (load) begin
@@ -147,6 +157,7 @@ module wve_lane_ctrl (
                     if (pgrant) begin
                         state      <= ST_RUN;
                         wait_count <= {1'b0, verify_wait} + 9'd1;
+                        pulse_left <= PULSE_TIME + 1;
                     end
                 end
                 ST_RUN: begin

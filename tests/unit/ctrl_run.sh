@@ -1,8 +1,9 @@
 #!/usr/bin/env bash
 # Build and run the control smoke testbench
 #
-# Usage: tests/unit/ctrl_run.sh [--lanes N] [--lint]
+# Usage: tests/unit/ctrl_run.sh [--lanes N] [--lint] [--out DIR]
 #   --lint  also lint the whole RTL with every warning on
+#   --out   build folder (default build/rtl_ctrl)
 set -u
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
@@ -15,6 +16,7 @@ while [ $# -gt 0 ]; do
     case "$1" in
         --lanes) lanes=$2; shift ;;
         --lint)  lint=1 ;;
+        --out)   build=$(realpath -m "$2"); shift ;;
         *)       echo "unknown option $1"; exit 2 ;;
     esac
     shift
@@ -25,6 +27,7 @@ cells=("$models/sky130_sram_macros/verilog/sky130_sram_1kbyte_1rw1r_32x256_8.v"
        -v "$models/sky130_fd_sc_hd/verilog/primitives.v"
        -v "$models/sky130_fd_sc_hd/verilog/sky130_fd_sc_hd.v")
 
+mkdir -p "$build"
 failed=0
 if [ $lint -eq 1 ]; then
     echo "== lint: all of rtl/"

@@ -128,6 +128,7 @@ module ctrl_smoke_tb #(
     reg  [527:0] run_wdata [0:15];
     reg  [527:0] run_wen [0:15];
     reg  [3:0]   pass_at [0:65535];
+    reg  [15:0]  hold_busy = 16'd0;
     reg  [RD_LAT-2:0]  rd_pipe = 0;
     reg  [263:0] rd_data [0:RD_LAT-2];
     integer      pulse_count = 0;
@@ -242,7 +243,7 @@ module ctrl_smoke_tb #(
         end
 
         for (b = 0; b < 16; b = b + 1)
-            arr_bank_busy[b] <= busy_count[b] > 1;
+            arr_bank_busy[b] <= (busy_count[b] > 1) | hold_busy[b];
     end
 
     // Gaps between pulses of one line with no cancel in between
@@ -327,6 +328,74 @@ module ctrl_smoke_tb #(
     integer     exp_rd = 0;
     reg         rsp_second = 1'b0;
 
+    // Sample the bridge transfers at each edge
+    reg         rd_fire = 1'b0;
+    reg  [15:0] rd_fire_addr = 16'd0;
+    reg         wr_beat0_seen = 1'b0;
+    reg         wr_ready_seen = 1'b0;
+    reg         wr_fire0 = 1'b0;
+    reg         wr_fire1 = 1'b0;
+
+    always @(posedge clk) begin
+        rd_fire       <= br_rd_valid & br_rd_ready;
+        rd_fire_addr  <= br_rd_addr;
+        wr_beat0_seen <= br_wr_valid & ~br_wr_last;
+        wr_ready_seen <= br_wr_ready;
+        wr_fire0      <= br_wr_valid & br_wr_ready & ~br_wr_last;
+        wr_fire1      <= br_wr_valid & br_wr_ready & br_wr_last;
+    end
+
+    // Order a write at the edge that raises br_wr_ready for its beat 0, then take the reads
+    // registered at that edge, so that they return the new line
+    reg [511:0] wr_line = 512'd0;
+    reg [15:0]  wr_line_addr = 16'd0;
+    integer     order_cycle = -1;
+    integer     order_count = 0;
+    integer     last_read_cycle = -1;
+    reg [15:0]  last_read_addr = 16'd0;
+    integer     rd_at_order = 0;
+    integer     rd_before_order = 0;
+    integer     beat1_cycle = -1;
+
+    always @(negedge clk) begin
+        if (br_wr_ready && !wr_ready_seen && wr_beat0_seen) begin
+            gold[wr_line_addr] = wr_line;
+            order_cycle = cycle;
+            order_count = order_count + 1;
+            if (last_read_cycle == cycle - 1 && last_read_addr == wr_line_addr)
+                rd_before_order = rd_before_order + 1;
+        end
+        if (wr_fire1)
+            beat1_cycle = cycle;
+        if (rd_fire) begin
+            expect_q[exp_wr % 64] = gold[rd_fire_addr];
+            expect_a[exp_wr % 64] = rd_fire_addr;
+            exp_wr = exp_wr + 1;
+            last_read_cycle = cycle;
+            last_read_addr  = rd_fire_addr;
+            if (order_cycle == cycle && rd_fire_addr == wr_line_addr)
+                rd_at_order = rd_at_order + 1;
+        end
+    end
+
+    // Line-buffer fills done, per entry
+    integer fill_cycle [0:63];
+
+    initial
+        for (m = 0; m < 64; m = m + 1)
+            fill_cycle[m] = -1;
+
+    always @(negedge clk)
+        if (dut.wr_fill_done)
+            fill_cycle[dut.wr_fill_index] = cycle;
+
+    // br_rd_ready low cycles while a write waits at the port
+    integer rd_held = 0;
+
+    always @(negedge clk)
+        if (br_wr_valid && !br_wr_ready && !br_rd_ready)
+            rd_held = rd_held + 1;
+
     always @(negedge clk) begin
         if (br_rsp_valid) begin
             checks = checks + 1;
@@ -349,22 +418,34 @@ module ctrl_smoke_tb #(
         end
     end
 
-    // Bridge write of one line
+    // Bridge write of one line, presented from now until beat 1 is about to transfer
+    integer present_cycle = 0;
+
+    task write_present;
+        input [15:0]  addr;
+        input [511:0] data;
+        begin
+            present_cycle = cycle;
+            wr_line       = data;
+            wr_line_addr  = addr;
+            br_wr_valid   = 1'b1;
+            br_wr_addr    = addr;
+            br_wr_data    = data[255:0];
+            br_wr_last    = 1'b0;
+            while (!br_wr_ready) @(negedge clk);
+            @(negedge clk);
+            br_wr_data = data[511:256];
+            br_wr_last = 1'b1;
+            while (!br_wr_ready) @(negedge clk);
+        end
+    endtask
+
     task write_line;
         input [15:0]  addr;
         input [511:0] data;
         begin
             @(negedge clk);
-            br_wr_valid = 1'b1;
-            br_wr_addr  = addr;
-            br_wr_data  = data[255:0];
-            br_wr_last  = 1'b0;
-            while (!br_wr_ready) @(negedge clk);
-            gold[addr] = data;
-            @(negedge clk);
-            br_wr_data = data[511:256];
-            br_wr_last = 1'b1;
-            while (!br_wr_ready) @(negedge clk);
+            write_present(addr, data);
             @(negedge clk);
             br_wr_valid = 1'b0;
             br_wr_last  = 1'b0;
@@ -386,11 +467,34 @@ module ctrl_smoke_tb #(
             br_rd_valid = 1'b1;
             br_rd_addr  = addr;
             while (!br_rd_ready) @(negedge clk);
-            expect_q[exp_wr % 64] = gold[addr];
-            expect_a[exp_wr % 64] = addr;
-            exp_wr = exp_wr + 1;
             @(negedge clk);
             br_rd_valid = 1'b0;
+        end
+    endtask
+
+    // Reads of one line with valid held, from the next falling edge
+    integer burst_end = 0;
+
+    task read_burst;
+        input [15:0] addr;
+        input integer count;
+        integer       k;
+        begin
+            @(negedge clk);
+            br_rd_valid = 1'b1;
+            br_rd_addr  = addr;
+            for (k = 0; k < count; k = k + 1) begin
+                while (!br_rd_ready) @(negedge clk);
+                @(negedge clk);
+            end
+            br_rd_valid = 1'b0;
+            burst_end   = cycle;
+        end
+    endtask
+
+    task wait_responses;
+        begin
+            while (exp_rd != exp_wr || rsp_second) @(negedge clk);
         end
     endtask
 
@@ -408,9 +512,6 @@ module ctrl_smoke_tb #(
                 br_rd_valid = 1'b1;
                 br_rd_addr  = base + k[15:0];
                 while (!br_rd_ready) @(negedge clk);
-                expect_q[exp_wr % 64] = gold[base + k[15:0]];
-                expect_a[exp_wr % 64] = base + k[15:0];
-                exp_wr = exp_wr + 1;
                 @(negedge clk);
             end
             br_rd_valid = 1'b0;
@@ -620,6 +721,107 @@ module ctrl_smoke_tb #(
         wait_lines(108);
         for (r = 0; r < 6; r = r + 1)
             read_line(16'h0104 + 16'h0010 * r);
+        wait_responses;
+
+        // Fresh entry: reads of the line registered at each edge around the order point
+        $display("[%0d] write order point, fresh entry", cycle);
+        rd_at_order     = 0;
+        rd_before_order = 0;
+        fork
+            write_line(16'h0039, random_line(20));
+            read_burst(16'h0039, 5);
+        join
+        wait_responses;
+        checks = checks + 1;
+        $display("[%0d] ordered %0d edges after the address, reads at the order edge %0d, one edge before %0d",
+                 cycle, order_cycle - present_cycle - 1, rd_at_order, rd_before_order);
+        if (rd_at_order != 1 || rd_before_order != 1)
+            fail("fresh entry: no read at or just before the order edge");
+
+        // Replacement in place, the pre-read held back by a busy bank, read at the order edge
+        $display("[%0d] write order point, replacement", cycle);
+        hold_busy[10] = 1'b1;
+        hold_busy[11] = 1'b1;
+        write_line(16'h004A, random_line(21));
+        repeat (8) @(negedge clk);
+        rd_at_order = 0;
+        fork
+            write_line(16'h004A, random_line(22));
+            begin
+                repeat (2) @(negedge clk);
+                read_burst(16'h004A, 2);
+            end
+        join
+        wait_responses;
+        checks = checks + 1;
+        $display("[%0d] ordered %0d edges after the address, reads at the order edge %0d", cycle,
+                 order_cycle - present_cycle - 1, rd_at_order);
+        if (rd_at_order != 1 || order_cycle - present_cycle != 3)
+            fail("replacement: no read at the order edge");
+
+        // A hit registered one edge before the order point holds the write, and the read
+        // stream is held until the write proceeds
+        $display("[%0d] hit one edge before the order point", cycle);
+        w = order_count;
+        fork
+            write_line(16'h004A, random_line(23));
+            read_burst(16'h004A, 12);
+        join
+        wait_responses;
+        checks = checks + 1;
+        $display("[%0d] ordered %0d edges after the address", cycle, order_cycle - present_cycle - 1);
+        if (order_count != w + 1 || order_cycle - present_cycle <= 3)
+            fail("write not held by the earlier hit");
+
+        // Continuous reads of the line with a write presented among them
+        $display("[%0d] read stream against a same-line write", cycle);
+        rd_held = 0;
+        w = order_count;
+        fork
+            read_burst(16'h004A, 60);
+            begin
+                repeat (12) @(negedge clk);
+                write_line(16'h004A, random_line(24));
+            end
+        join
+        wait_responses;
+        checks = checks + 2;
+        $display("[%0d] write held %0d edges, %0d with br_rd_ready low; stream ended %0d edges after the order",
+                 cycle, order_cycle - present_cycle - 3, rd_held, burst_end - order_cycle);
+        if (order_count != w + 1 || burst_end <= order_cycle)
+            fail("read stream kept the write out");
+        if (order_cycle - present_cycle - 3 > 60)
+            fail("write held longer than the queued reads");
+
+        // Same line twice back to back: the second waits for the first's fill
+        $display("[%0d] same line back to back", cycle);
+        @(negedge clk);
+        write_present(16'h005B, random_line(25));
+        @(negedge clk);
+        r = dut.u_host_wr.line_entry;
+        write_present(16'h005B, random_line(26));
+        w = beat1_cycle;
+        @(negedge clk);
+        br_wr_valid = 1'b0;
+        br_wr_last  = 1'b0;
+        checks = checks + 1;
+        $display("[%0d] first beat 1 at %0d, its fill done at %0d, second ordered at %0d", cycle, w,
+                 fill_cycle[r], order_cycle);
+        // The lookup that lets the second line proceed comes after the filling bit clears
+        if (fill_cycle[r] <= w || order_cycle < fill_cycle[r] + 3)
+            fail("second line ordered before the first's fill");
+        read_line(16'h005B);
+        wait_responses;
+
+        hold_busy = 16'd0;
+        wait_lines(111);
+        read_line(16'h0039);
+        read_line(16'h004A);
+        read_line(16'h005B);
+        ahb_access(1'b0, 12'h01C, 32'd0, rvalue);
+        checks = checks + 1;
+        if (rvalue[8:0] != 9'd1)
+            fail("log entry count after the same-line writes");
 
         repeat (40) @(posedge clk);
         checks = checks + 1;
