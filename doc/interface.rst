@@ -389,7 +389,12 @@ whole array. A command is taken at an edge where arr_cmd_valid = 1, with
 arr_cmd 2'b01 (read) or 2'b10 (pulse), arr_bank, arr_row and arr_beat (0
 or 1), and for a pulse arr_wdata, arr_wen, arr_set_amp and arr_reset_amp.
 arr_cmd is never 2'b00 or 2'b11 with arr_cmd_valid = 1. arr_wdata and
-arr_wen are 0 when no pulse beat is sent.
+arr_wen carry a pulse beat only at an edge where arr_cmd_valid = 1 and
+arr_cmd = 2'b10. At every other edge they may hold any value, and the array
+must ignore them. Note that a withdrawn beat (see Cancel) can leave its data
+on these pins while arr_cmd_valid is 0, because the withdrawal is decided in
+the cycle before the pin registers load, too late to clear 528 registers
+spread along the north edge.
 
 Reads
 ~~~~~

@@ -525,12 +525,15 @@ and the nominal pulse time, and they are checked by the storm run.
        drain, then the first bound
    * - A host read miss, from the edge that registers it to its last
        command
-     - 1 cycle of lookup, 4 x (Q - 1) slots for the lines ahead of it, one
-       pulse on its bank that cannot be cancelled (pulse time plus 2
-       cycles), and its own 2 slots
+     - 1 cycle of lookup, 6 x (Q - 1) cycles for the lines ahead of it (a
+       hit at the queue head takes 6 cycles to forward, a miss one turn of
+       4 slots), one pulse on its bank that cannot be cancelled (pulse time
+       plus 2 cycles), and its own 2 slots
 
 With N = 8 the first bound is 36 slots, the second 8 + 36 + 36 = 80 slots,
-and the third 1 + 28 + 32 + 2 = 63 cycles. The third excludes a hit ahead of
+and the third 1 + 42 + 32 + 2 = 77 cycles. Each line-buffer cycle taken by a
+write beat or a pre-read return while a hit waits at the head adds one cycle
+to the third bound, so under write traffic it is not a fixed figure. The third excludes a hit ahead of
 the read that waits for its line to fill, since misses are sent in queue
 order behind hits. Array read latency and the response path come on top of
 it.
