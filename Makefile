@@ -4,11 +4,12 @@ SHELL := /bin/bash
 export TMPDIR ?= /tmp
 
 include tools/flow.mk
+include tools/flow_laypnr.mk
 
 SIGNOFF_CONFIG = signoff/wve.toml
 SIGNOFF_OUT = build/signoff
 
-.PHONY: all lint unit views synth synth-hier synth-timing eqcheck eqcheck-fault bench model ci signoff
+.PHONY: all lint unit views synth synth-hier synth-timing eqcheck eqcheck-fault bench mutants early check-flow check-flow-bad check-model ci signoff
 
 all: synth
 
@@ -53,3 +54,51 @@ bench:
 
 # Protocol models, outside CI
 -include model/model.mk
+
+# Mutants through the sign-off command
+mutants:
+	signoff run $(SIGNOFF_CONFIG) --only mutants --out $(SIGNOFF_OUT)/mutants
+
+# Constraints and taps on the placed design
+early: flow-place
+	signoff run $(SIGNOFF_CONFIG) --early build/flow/def/3_place.def --out $(SIGNOFF_OUT)/early
+
+# Routed flow against the open items
+check-flow:
+	python3 scripts/check_flow.py --logs $(FLOW_WORK)/logs/sky130hd/wve/base
+
+check-flow-bad:
+	! python3 scripts/check_flow.py --logs tests/cases/flow_bad
+
+# Reference model self-test and vector freshness
+check-model:
+	python3 model/test_ref.py
+	! python3 model/test_ref.py --extra tests/cases/model_ref_wrong_expect.txt
+	python3 model/gen_vectors.py --check
+
+# Continuous integration, the test command of the README
+ci:
+	@echo "ci: reference model"
+	$(MAKE) check-model
+	@echo "ci: lock, design and testbench"
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(SIGNOFF_OUT)/ci-bench
+	@echo "ci: synthesis and equivalence"
+	$(MAKE) synth
+	$(MAKE) eqcheck
+	@echo "ci: layout through detailed routing"
+	$(MAKE) flow-route
+	@echo "ci: early sign-off on the placed design"
+	$(MAKE) early
+	@echo "ci: floorplan and scan targets"
+	$(MAKE) check-floorplan
+	$(MAKE) check-floorplan-bad
+	@echo "ci: routed flow"
+	$(MAKE) check-flow
+	$(MAKE) check-flow-bad
+	@echo "ci: routed netlist against the RTL"
+	$(MAKE) eqcheck-routed
+
+# Equivalence of the last netlist of the flow with the RTL
+eqcheck-routed:
+	$(ROUTED_NETLIST_CMD)
+	$(EQCHECK_ROUTED_CMD)

@@ -44,3 +44,11 @@ EQCHECK_CMD = TOP=$(TOP) LANES=$(NUM_LANES) VIEWS=$(VIEWS_DIR) THREADS=$(SYNTH_T
 EQCHECK_FAULT_CMD = FAULT=1 TOP=$(TOP) LANES=$(NUM_LANES) VIEWS=$(VIEWS_DIR) THREADS=$(SYNTH_THREADS) \
 	tools/eqcheck.sh $(SYNTH_NETLIST) $(SYNTH_DIR)/stages $(SYNTH_DIR)/eqcheck_fault $(RTL_FILES); \
 	status=$$?; echo "eqcheck with a planted fault: exit $$status (1 expected)"; test $$status -eq 1
+
+# Equivalence of the routed netlist with the RTL
+ROUTED_DB ?= build/flow/results/sky130hd/wve/base/5_route.odb
+ROUTED_NETLIST = build/flow/final/wve.routed.v
+ROUTED_NETLIST_CMD = mkdir -p build/flow/final && NETLIST_FROM=$(ROUTED_DB) NETLIST_TO=$(ROUTED_NETLIST) \
+	$(LAYPNR) -exit -no_splash tools/flow_netlist.tcl
+EQCHECK_ROUTED_CMD = TOP=$(TOP) LANES=$(NUM_LANES) VIEWS=$(VIEWS_DIR) THREADS=$(SYNTH_THREADS) \
+	tools/eqcheck.sh $(ROUTED_NETLIST) $(SYNTH_DIR)/stages build/flow/eqcheck $(RTL_FILES)
