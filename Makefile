@@ -9,7 +9,7 @@ include tools/flow_laypnr.mk
 SIGNOFF_CONFIG = signoff/wve.toml
 SIGNOFF_OUT = build/signoff
 
-.PHONY: all lint unit views synth synth-hier synth-timing eqcheck eqcheck-fault bench mutants early check-flow check-flow-bad check-model ci signoff
+.PHONY: all lint unit views synth synth-hier synth-timing eqcheck eqcheck-fault bench mutants early check-flow check-flow-bad check-model ci signoff eqcheck-routed scan-flush scan-flush-bad
 
 all: synth
 
@@ -97,8 +97,20 @@ ci:
 	$(MAKE) check-flow-bad
 	@echo "ci: routed netlist against the RTL"
 	$(MAKE) eqcheck-routed
+	@echo "ci: scan shift through every chain"
+	$(MAKE) scan-flush
+	$(MAKE) scan-flush-bad
 
 # Equivalence of the last netlist of the flow with the RTL
 eqcheck-routed:
 	$(ROUTED_NETLIST_CMD)
 	$(EQCHECK_ROUTED_CMD)
+
+# Scan shift through every chain of the routed netlist
+scan-flush:
+	$(ROUTED_NETLIST_CMD)
+	tools/scan_flush.sh $(ROUTED_NETLIST)
+
+scan-flush-bad:
+	tools/scan_flush.sh --case tests/cases/scan_bad_sce.txt $(ROUTED_NETLIST)
+	tools/scan_flush.sh --case tests/cases/scan_bad_link.txt $(ROUTED_NETLIST)
