@@ -9,7 +9,7 @@ include tools/flow_laypnr.mk
 SIGNOFF_CONFIG = signoff/wve.toml
 SIGNOFF_OUT = build/signoff
 
-.PHONY: all lint unit views synth synth-hier synth-timing eqcheck eqcheck-fault bench mutants early check-flow check-flow-bad check-model ci signoff eqcheck-routed scan-flush scan-flush-bad
+.PHONY: all lint unit views synth synth-hier synth-timing eqcheck eqcheck-fault bench mutants early check-flow check-flow-bad check-model ci signoff eqcheck-routed scan-flush scan-flush-bad four-state four-state-bad bench-inject
 
 all: synth
 
@@ -82,6 +82,10 @@ ci:
 	$(MAKE) check-model
 	@echo "ci: lock, design and testbench"
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(SIGNOFF_OUT)/ci-bench
+	@echo "ci: four-state reset simulation and bench bad cases"
+	$(MAKE) four-state
+	$(MAKE) four-state-bad
+	$(MAKE) bench-inject
 	@echo "ci: synthesis and equivalence"
 	$(MAKE) synth
 	$(MAKE) eqcheck
@@ -114,3 +118,13 @@ scan-flush:
 scan-flush-bad:
 	tools/scan_flush.sh --case tests/cases/scan_bad_sce.txt $(ROUTED_NETLIST)
 	tools/scan_flush.sh --case tests/cases/scan_bad_link.txt $(ROUTED_NETLIST)
+
+# Four-state reset simulation and the testbench's own bad cases
+four-state:
+	tools/four_state.sh
+
+four-state-bad:
+	! tools/four_state.sh tests/cases/bench_four_state_unwritten_regions.args
+
+bench-inject:
+	tools/bench_case.sh tests/cases/bench_inject_error.args fail
