@@ -830,9 +830,9 @@ pins face the south edge.
    * - 1.379 mm2 (row and column just fit)
      - 3.990 mm
      - 1.596 mm
-   * - Measured: [to be measured, first placement]
-     - [to be measured]
-     - [to be measured]
+   * - 1.106 mm2 measured, with scan and spares (first placement run)
+     - 3.990 mm (widened 3.1%)
+     - 1.548 mm
 
 At the planned 1.2 mm2 the core is 0.10 mm narrower than row and column
 side by side. The row then ends at the east end of the core, and the two
@@ -840,6 +840,15 @@ region-table macros and the log macro form a second tier over the west end
 of the row (1.46 mm of it, with a port-0 channel between the tables and a
 narrow gap before the log). The encoders of the words below the tier move
 north of it. With 1.379 mm2 or more, the column stands beside the row.
+
+The first placement run (run record "First floorplan and placement") built
+the tier and found that it does not route: the traffic between the NW logic
+and the rest of the die passes between the tier and the north pins, global
+routing overflowed by 1,900 to 21,000 tracks, and the tier's SRAM reads
+missed by up to 2.6 ns. The floorplan therefore widens the core, at the same
+height, whenever at most 5% more width lets the column stand beside the row.
+At the measured cell area that is 3.1%, for an aspect of 2.58 and 53.6%
+utilization by the sizing.
 
 The north edge carries the bridge beats and then the array command and
 status pins, 609 signals from the west end of the core to the west end of
@@ -854,7 +863,7 @@ Die
 The core is inset 10 um from the die on all sides, which gives the port-1
 tie nets a routing-only margin on the south and west edges. At the planned
 cell area the die is 3.906 mm x 1.575 mm (6.15 mm2). The measured die is
-[to be measured, first placement].
+4.010 mm x 1.569 mm (first placement run).
 
 .. list-table::
    :header-rows: 1
@@ -970,8 +979,13 @@ Lane count
 
 ``NUM_LANES`` is set once, at the first synthesis, to the value in 2 to 10
 whose logic cell count comes nearest 78,000. About half of the cells are in
-the lanes, so one lane is about 4,900 cells at the planned 8. The planned
-value stays unless the first synthesis finds another nearer.
+the lanes, so one lane is about 4,900 cells at the planned 8.
+
+Nine lanes come nearest 78,000 by count, but the one array command port
+carries 18 commands a line, and at nine lanes the waits for it push the loop
+past 192 cycles (193 lanes x cycles per line in the control smoke run, 194
+at ten lanes). The count rule yields to the write goal, so ``NUM_LANES`` is
+8 (run record "First synthesis and the lane count").
 
 .. list-table::
    :header-rows: 1
@@ -980,17 +994,19 @@ value stays unless the first synthesis finds another nearer.
    * - Figure
      - Value
    * - Logic cells at NUM_LANES = 8
-     - [to be measured, first synthesis]
+     - 72,859 (first synthesis, commit dc75618)
+   * - Logic cells at NUM_LANES = 7, 9, 10
+     - 67,939, 77,591, 82,804 (RTL of the same day, before that commit)
    * - Cells per lane (difference of two lane counts)
-     - [to be measured, first synthesis]
+     - about 4,850
    * - NUM_LANES chosen
-     - [to be set from the first synthesis]
+     - 8
 
 Measured figures
 ----------------
 
-Apart from the protocol models, nothing has been run yet. The targets
-above stand until these slots are filled from the runs named.
+Each figure names the run that gave it. Slots still marked "to be
+measured" have not been run.
 
 .. list-table::
    :header-rows: 1
@@ -1004,22 +1020,25 @@ above stand until these slots are filled from the runs named.
      - passed, each fault fails (Protocol models)
    * - Loop cycles (write cycles per line x lanes)
      - at most 192
-     - [to be measured, workload run]
+     - 23.71 x 8 = 189.7 (bench, +test=workload)
    * - Read cycles per line
      - at most 2
-     - [to be measured, reads run]
+     - 2.00 (bench, +test=reads)
    * - Cancel edges from read to array
      - at most 3
-     - [to be measured, cancel run]
+     - 3 (bench, +test=cancel)
    * - Lane and read waits under a read stream
      - the bounds above
-     - [to be measured, storm run]
+     - writes complete under the storm (bench, +test=storm); the lane
+       bounds are not visible at the ports and were not measured, the read
+       bound was met in +test=ordering (71 cycles against 77)
    * - Cell area and utilization
      - 1.2 mm2, 55%
-     - [to be measured, first placement]
+     - 1.106 mm2, 53.6% sized and 56.4% placed (first placement run)
    * - Worst spare reach
      - at most 150 um
-     - [to be measured, spare reach script]
+     - 115.6 um, 262 sets, 3.25% of cell area (floorplan check, first
+       placement run)
    * - Clock insertion at bridge and array port registers
      - about 3.3 and 3.8 ns
      - [to be measured, first routed run]
@@ -1031,4 +1050,5 @@ above stand until these slots are filled from the runs named.
      - [to be measured, sign-off run]
    * - Longest scan chain
      - at most 1,000 flops
-     - [to be measured, chain stitching]
+     - 779 (31 clk chains of 778 or 779, hclk chain of 112; scan flush of
+       the routed netlist)
