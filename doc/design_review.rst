@@ -208,3 +208,55 @@ until the run that covers it has passed.
        address has been looked up.
      - message model, +test=ordering
      - open
+   * - C7
+     - A transfer whose address phase is sampled at the first hclk edge
+       after hresetn rises is answered OKAY and lost, because the slave is
+       still held by its reset synchronizer.
+     - medium
+     - None yet. The interface specification asks for the first transfer at
+       the third edge or later. The testbench's first access after hresetn
+       starts there.
+     - +test=resets
+     - open
+   * - F1
+     - The lookup raises br_wr_ready one edge before beat 0 transfers. A read
+       registered in that gap hits the old line, which beat 0 then
+       overwrites, and the encoder can pick the entry in the gap and lose
+       the write.
+     - high
+     - The write is ordered, and its entry allocated or reserved, at the edge
+       that raises br_wr_ready. A read and a write of one line looked up in
+       one cycle take the read first.
+     - message model, +test=ordering, control smoke bench (MC-1)
+     - open
+   * - F2
+     - A same-line write replaces an entry whose previous fill is still in
+       flight, and the encoder picks a line that mixes the two writes.
+     - high
+     - Replacement in place also needs the filling bit clear.
+     - message model, control smoke bench (MC-2)
+     - open
+   * - F3
+     - A steady read stream to a line keeps its forward-pending count above
+       zero, so a held same-line write never proceeds.
+     - high
+     - br_rd_ready is held low while a write waits only on its entry's
+       pending reads.
+     - message model, control smoke bench (MC-3)
+     - open
+   * - F4
+     - A miss waiting in the read queue does not block a pulse to its bank,
+       so a lane programs the line first and the miss returns a later write.
+     - high
+     - An unsent miss in the queue blocks pulse grants to its bank.
+     - message and pipeline models, +test=ordering
+     - open
+   * - F5
+     - The cancel window ran to the end of the verify wait, 2 cycles past
+       the pulse, so a late miss cancelled a finished pulse and the lane
+       pulsed the cells again without a verify read.
+     - high
+     - A running pulse is cancellable only within the pulse time
+       (PULSE_TIME) and the verify wait, whichever ends first.
+     - pipeline model, +test=cancel
+     - open

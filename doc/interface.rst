@@ -999,3 +999,10 @@ Where requests meet
      - The slave goes idle with hreadyout high. The access in flight
        completes in clk with no response, and the next access waits until
        the acknowledge reads low.
+   * - AHB transfer in the first two hclk cycles after hresetn rises
+     - The slave is still held by its reset synchronizer, which releases at
+       the second hclk edge after hresetn rises. A transfer whose address
+       phase is sampled at the first edge is answered OKAY and lost, so the
+       first transfer must start at the third edge or later. This is a
+       known weakness (design review, case C7), since the slave accepts a
+       transfer while its logic is still in reset.
