@@ -80,8 +80,8 @@ check-model:
 ci:
 	@echo "ci: reference model"
 	$(MAKE) check-model
-	@echo "ci: lock, design and testbench"
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(SIGNOFF_OUT)/ci-bench
+	@echo "ci: lock, design, testbench and mutants"
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/ci-bench
 	@echo "ci: four-state reset simulation and bench bad cases"
 	$(MAKE) four-state
 	$(MAKE) four-state-bad
@@ -128,3 +128,13 @@ four-state-bad:
 
 bench-inject:
 	tools/bench_case.sh tests/cases/bench_inject_error.args fail
+
+# Whole sign-off from a clean build, with the project's own scripts; outside CI
+signoff:
+	$(MAKE) synth
+	$(MAKE) flow-final
+	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/full
+	$(MAKE) four-state
+	$(MAKE) check-floorplan
+	$(MAKE) check-flow
+	$(MAKE) scan-flush
