@@ -133,8 +133,10 @@ bench-inject:
 signoff:
 	$(MAKE) synth
 	$(MAKE) flow-final
-	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/full
-	$(MAKE) four-state
-	$(MAKE) check-floorplan
-	$(MAKE) check-flow
-	$(MAKE) scan-flush
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/full || status=1; \
+	$(MAKE) four-state || status=1; \
+	$(MAKE) check-floorplan || status=1; \
+	$(MAKE) check-flow || status=1; \
+	$(MAKE) scan-flush || status=1; \
+	exit $$status
