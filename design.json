@@ -69,7 +69,9 @@
       "+test=resets",
       "+test=registers",
       "+test=mixed +seed=11 +rd_lat=8 +pulse_time=40",
-      "+test=mixed +seed=23 +rd_lat=2 +pulse_time=20"
+      "+test=mixed +seed=23 +rd_lat=2 +pulse_time=20",
+      "+test=words",
+      "+test=entries"
     ],
     "timescale": "1ns/1ps"
   },

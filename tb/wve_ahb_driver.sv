@@ -219,6 +219,8 @@ module wve_ahb_driver (
       #(DRIVE_SKEW);
       select_q = 1'b0;
       trans_q = HTRANS_IDLE;
+      address_q = 12'(noise(1));
+      write_q = 1'(noise(2));
       wdata_q = wdata1;
       data_phase(address1, rdata1, error1, aborted);
     end

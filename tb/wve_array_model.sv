@@ -180,6 +180,11 @@ module wve_array_model (
     addr = line_addr(bank, row);
     value = get_cells(addr);
     data = value[264*beat +: 264];
+
+    // Check that a new line is pre-read only after its fill. With no host read of the line waiting, a read of it
+    // between its two beats can only be a pre-read.
+    if (addr == fill_fresh_addr && !(reads_outstanding.exists(addr) && reads_outstanding[addr] > 0))
+      fail($sformatf("pre-read of line %04h at edge %0d, before its beat 1 transferred", addr, cycle));
     ln = find_line(addr);
     if (pulsed_unread.exists(addr)) begin
       pulsed = pulsed_unread[addr];

@@ -42,6 +42,7 @@ module wve_bridge_driver (
   int unsigned  writes_done;
   int unsigned  writes_lost;
   longint       last_accept_edge;
+  longint       last_beat1_edge;
 
   // Read requests
   int           read_addr_q [$];
@@ -81,6 +82,7 @@ module wve_bridge_driver (
     idle_random = 1;
     since_reset = 0;
     last_accept_edge = -1;
+    last_beat1_edge = -1;
     last_read_edge = -1;
     fill_until = -1;
     br_wr_valid = 1'b0;
@@ -105,6 +107,12 @@ module wve_bridge_driver (
   function automatic void push_read(int addr, longint start_edge);
     read_addr_q.push_back(addr);
     read_start_q.push_back(start_edge);
+  endfunction
+
+  // A read that goes ahead of those not yet presented
+  function automatic void push_read_first(int addr);
+    read_addr_q.push_front(addr);
+    read_start_q.push_front(0);
   endfunction
 
   function automatic bit idle();
@@ -181,6 +189,10 @@ module wve_bridge_driver (
     end
     last_read_edge = cycle;
     read_edges.push_back(cycle);
+    if (reads_outstanding.exists(addr))
+      reads_outstanding[addr]++;
+    else
+      reads_outstanding[addr] = 1;
   endfunction
 
   function automatic void bridge_step();
@@ -206,6 +218,7 @@ module wve_bridge_driver (
           writes_lost++;
           write_active = 0;
         end
+        fill_fresh_addr = -1;
       end else if (br_wr_valid === 1'b1 && br_wr_ready === 1'b1) begin
         if (write_beat == 0) begin
           if (write_fresh)
@@ -217,10 +230,14 @@ module wve_bridge_driver (
           writes_accepted++;
           last_accept_edge = cycle - 1;
           write_beat = 1;
+          if (line(write_addr).fresh)
+            fill_fresh_addr = write_addr;
         end else begin
           buffer_events++;
           write_active = 0;
           writes_done++;
+          last_beat1_edge = cycle;
+          fill_fresh_addr = -1;
         end
       end
     end
@@ -297,6 +314,7 @@ module wve_bridge_driver (
       expect_checked.delete();
       expect_addr.delete();
       expect_edge.delete();
+      reads_outstanding.delete();
       response_beat1 = 0;
     end else if (response_beat1) begin
       response_beat1 = 0;
@@ -315,12 +333,13 @@ module wve_bridge_driver (
         responses_checked++;
       end
       responses++;
+      reads_outstanding[expect_addr[0]]--;
       expect_first.pop_front();
       expect_second.pop_front();
       expect_checked.pop_front();
       expect_addr.pop_front();
       void'(expect_edge.pop_front());
-    end else if (br_rsp_valid === 1'b1) begin
+    end else if (armed && br_rsp_valid === 1'b1) begin
       if (expect_first.size() == 0)
         fail($sformatf("response with no read outstanding (edge %0d)", cycle));
       else begin

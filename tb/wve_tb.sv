@@ -623,6 +623,7 @@ module wve_tb;
 
   int          cancel_figure;
   logic [31:0] cancel_loop;
+  int          cancel_companion = -1;
 
   // Restart the core from the same state so that timing repeats exactly
   task automatic restart_core(output longint base);
@@ -642,6 +643,8 @@ module wve_tb;
     base = cycle;
   endtask
 
+  logic [511:0] companion_data;
+
   task automatic cancel_run(input int line_l, input logic [511:0] data, input logic [527:0] start_cells,
                             input int read0, input longint edge0, input int read1, input longint edge1,
                             output longint base);
@@ -658,13 +661,21 @@ module wve_tb;
     lines.delete(line_l);
     array.clear_events();
     bridge.read_edges.delete();
+    // A long line on another bank goes first, so that the line under test takes another lane
+    if (cancel_companion >= 0) begin
+      cells[cancel_companion] = initial_cells(cancel_companion);
+      pulsed_unread.delete(cancel_companion);
+      lines.delete(cancel_companion);
+      bridge.push_write(cancel_companion, companion_data, 0, 5, base + 2);
+    end
     bridge.push_write(line_l, data, 0, 2, base + 2);
     if (read0 >= 0)
       bridge.push_read(read0, base + edge0 - 1);
     if (read1 >= 0)
       bridge.push_read(read1, base + edge1 - 1);
     limit = base + 800;
-    while (!(line_released(line_l) && bridge.idle()) && cycle < limit)
+    while (!(line_released(line_l) && bridge.idle() && (cancel_companion < 0 || line_released(cancel_companion))) &&
+           cycle < limit)
       @(posedge clk);
     check(cycle < limit, $sformatf("cancel: line %04h released and reads answered", line_l));
     wait_cycles(4);
@@ -835,6 +846,23 @@ module wve_tb;
     foreach (deep[i])
       cancel_offset("cancel miss VERIFY_WAIT 20", line_l, data, start_cells, bank, miss_a, 0, grant0, deep[i]);
     cancel_loop = 0;
+
+    // After a replay, the next iteration's pulse can be cancelled again, here in the second lane
+    $display("cancel: a new iteration after a replay, in another lane");
+    cancel_companion = line_addr(11, 40);
+    companion_data = rand_line();
+    cancel_run(line_l, data, start_cells, -1, 0, -1, 0, base);
+    void'(array.find_event(EV_BEAT0, line_l, base, at));
+    grant0 = at - 2 - base;
+    cancel_run(line_l, data, start_cells, miss_a, grant0 + 3, -1, 0, base);
+    void'(array.find_event(EV_BEAT1, line_l, base + grant0 + 4, at));
+    void'(array.find_event(EV_BEAT0, line_l, at, at));
+    grant1 = at - 2 - base;
+    cancel_run(line_l, data, start_cells, miss_a, grant0 + 3, miss_b, grant1 + 3, base);
+    check(array.count_events(EV_ABORT, bank, base, base + 800) == 2,
+          $sformatf("cancel: the pulse after a replay is cancelled again (%0d cancels)",
+                    array.count_events(EV_ABORT, bank, base, base + 800)));
+    cancel_companion = -1;
 
     check(cancel_figure > 0, "cancel: at least one cancel measured");
     $display("FIGURE cancel_cycles %0d", cancel_figure);
@@ -1668,6 +1696,253 @@ module wve_tb;
   endtask
 
   // --------------------------------------------------------------------------------------------------------------
+  // Words: lines that need no pulse, one changed word in each position, pre-read order, failing counts per lane
+
+  // Cells to change in word w of exhausted line i, few enough that the word is not inverted
+  function automatic logic [31:0] fail_pattern(int i, int w);
+    if (i % 4 == 3)
+      return (rand32() & rand32() & rand32()) | (32'h1 << w);
+    return 32'h001f_0000 | (rand32() & rand32() & 32'hffe0_ffff);
+  endfunction
+
+  // Lines A and B on bank 2, written after a number of long lines on other banks that keep lower lanes busy
+  task automatic bank_turns(int companions);
+    int     first_line;
+    int     second_line;
+    longint pulse_a;
+    longint pulse_b;
+    longint start_first;
+    longint verify_first;
+    longint second_pulse;
+    longint pre0;
+    longint pre1;
+    wait_idle(4000, "words: before two lanes on one bank");
+    array.clear_events();
+    for (int c = 0; c < companions; c++)
+      bridge.push_write(line_addr(8 + c, 20 + companions), rand_line(), 0, 6, 0);
+    bridge.push_write(line_addr(2, 20 + companions), rand_line(), 0, 2, 0);
+    bridge.push_write(line_addr(2, 24 + companions), rand_line(), 0, 2, 0);
+    wait_event(EV_BEAT0, line_addr(2, 20 + companions), 0, 800, pulse_a);
+    wait_event(EV_BEAT0, line_addr(2, 24 + companions), 0, 800, pulse_b);
+    first_line = (pulse_a < pulse_b) ? line_addr(2, 20 + companions) : line_addr(2, 24 + companions);
+    second_line = (pulse_a < pulse_b) ? line_addr(2, 24 + companions) : line_addr(2, 20 + companions);
+    second_pulse = (pulse_a < pulse_b) ? pulse_b : pulse_a;
+    wait_event(EV_BEAT1, first_line, 0, 800, start_first);
+    wait_event(EV_READ, first_line, start_first, 800, verify_first);
+    void'(array.find_event(EV_READ, second_line, 0, pre0));
+    void'(array.find_event(EV_READ, second_line, pre0, pre1));
+    if (pre1 >= 0 && pre1 + 4 < start_first && second_pulse > start_first)
+      check(second_pulse < verify_first,
+            $sformatf("words (%0d lanes busy): pulse of line %04h, waiting since before edge %0d, sent at edge %0d, before the later verify read of line %04h (sent at edge %0d)",
+                      companions, second_line, start_first, second_pulse, first_line, verify_first));
+    else
+      $display("note: words (%0d lanes busy): the two lines did not meet at the bank", companions);
+  endtask
+
+  task automatic test_words();
+    int           addr;
+    logic [511:0] data;
+    int unsigned  accepted;
+    int unsigned  done;
+    longint       order_edge;
+    longint       limit;
+    longint       at;
+    int           words;
+    int           trials;
+    int           count;
+
+    // Loop bounds live in variables, so that the simulator's compiler does not unroll the loops
+    words = 16;
+    trials = 6;
+    count = 48;
+    init_regions(0, 16);
+    array.record = 1;
+
+    // Check that unchanged lines need no pulse and that one changed word in any position of either beat does
+    $display("words: unchanged lines and one changed word in each position");
+    for (int w = 0; w < words; w++) begin
+      addr = line_addr(w, 50);
+      bridge.push_write(addr, decode_line(get_cells(addr)), 0, 1, 0);
+      addr = line_addr(w, 51);
+      data = decode_line(get_cells(addr));
+      data[32 * w + rand_range(0, 31)] ^= 1'b1;
+      bridge.push_write(addr, data, 0, 1, 0);
+      addr = line_addr(w, 52);
+      data = decode_line(get_cells(addr));
+      data[32 * w +: 32] ^= (rand32() & 32'h0f0f_0f0f) | 32'h0000_0100;
+      bridge.push_write(addr, data, rand_range(0, 2), 2, 0);
+    end
+    wait_idle(6000, "words: one changed word");
+    for (int i = 0; i < 3 * words; i++)
+      bridge.push_read(line_addr(i % words, 50 + i / words), 0);
+    wait_idle(2000, "words: read back");
+
+    // The old line is pre-read only once beat 1 is in
+    $display("words: pre-reads after the fill");
+    for (int j = 0; j < trials; j++) begin
+      addr = line_addr((3 * j) % 16, 54);
+      accepted = bridge.writes_accepted;
+      done = bridge.writes_done;
+      bridge.push_write(addr, rand_line(), 6 + 4 * j, 1, 0);
+      wait_accepted(accepted + 1, 400, "words: gapped write");
+      order_edge = bridge.last_accept_edge;
+      limit = cycle + 400;
+      while (bridge.writes_done == done && cycle < limit)
+        @(posedge clk);
+      wait_event(EV_READ, addr, order_edge, 400, at);
+      check(at > bridge.last_beat1_edge,
+            $sformatf("words: pre-read of line %04h at edge %0d, after beat 1 transferred at edge %0d", addr, at,
+                      bridge.last_beat1_edge));
+      wait_idle(2000, "words: pre-read order");
+    end
+
+    // Exhausted lines spread over every lane, each logged with its failing cells
+    $display("words: exhausted lines on every lane");
+    reg_write(REG_LOOP, 32'h0002_202e);
+    programming_max = 0;
+    for (int i = 0; i < count; i++) begin
+      addr = line_addr(i % 16, 56 + i / 16);
+      data = decode_line(get_cells(addr));
+      for (int w = 0; w < words; w++)
+        data[32 * w +: 32] ^= fail_pattern(i, w);
+      bridge.push_write(addr, data, 0, PASS_NEVER, 0);
+    end
+    wait_idle(8000, "words: exhausted lines");
+    check(programming_max == LANES,
+          $sformatf("words: %0d exhausted lines programmed at once, the engine has %0d lanes", programming_max, LANES));
+    reg_expect(REG_LOG_STATE, "words LOG_STATE");
+    check_log_window(log_read_index, log_unread, "words log entries");
+    reg_write(REG_LOG_POP, log_unread);
+    reg_write(REG_STATUS, 32'h3);
+    reg_write(REG_LOOP, 32'h0008_202e);
+
+    // Check that a pulse waiting for its bank goes before a verify read that asked for the bank later. A short
+    // VERIFY_WAIT makes the verify read wait for the bank too.
+    $display("words: two lanes on one bank");
+    reg_write(REG_LOOP, 32'h0008_1a2e);
+    for (int k = 0; k < words / 4; k++)
+      bank_turns(k);
+    reg_write(REG_LOOP, 32'h0008_202e);
+    array.record = 0;
+    final_checks("words");
+  endtask
+
+  // --------------------------------------------------------------------------------------------------------------
+  // Entries: every entry in use, with bursts of hits, rewrites of held lines read during their fill, and reads at
+  // release
+
+  task automatic test_entries();
+    int       pool [$];
+    int       held [$];
+    int       live [$];
+    int       total;
+    int       count;
+    int       addr;
+    int       burst;
+    int       rewrites;
+    int       filling_reads;
+    bit       writing;
+    bit       gap_seen;
+    int       in_flight_max;
+    bit       quiet;
+    longint   limit;
+    int unsigned done;
+    line_info ln;
+
+    total = 400;
+    count = 96;
+    quiet = 0;
+    init_regions(0, 16);
+    for (int i = 0; i < count; i++)
+      pool.push_back(line_addr(i % 16, 4 + i / 16));
+    writing = 1;
+    rewrites = 0;
+    filling_reads = 0;
+    $display("entries: %0d writes over %0d lines with a read stream on the lines in flight", total, pool.size());
+    fork
+      // Writes, kept waiting at the port so that the line buffer stays full
+      begin
+        for (int i = 0; i < total; i++) begin
+          while (bridge.writes_waiting() >= 2)
+            @(posedge clk);
+          held.delete();
+          foreach (pool[k]) begin
+            ln = find_line(pool[k]);
+            if (ln != null && ln.state == ST_WRITTEN)
+              held.push_back(pool[k]);
+          end
+          if (i >= 100 && held.size() != 0 && rand_range(0, 2) == 0) begin
+            // Let the read queue drain, so that a read during the fill reaches the head at once
+            quiet = 1;
+            limit = cycle + 600;
+            while (bridge.reads_waiting() != 0 && cycle < limit)
+              @(posedge clk);
+            done = bridge.writes_done + bridge.writes_waiting() + 1;
+            bridge.push_write(held[rand_range(0, held.size() - 1)], rand_line(), rand_range(6, 14), rand_range(3, 6),
+                              0);
+            rewrites++;
+            limit = cycle + 800;
+            while (bridge.writes_done < done && cycle < limit)
+              @(posedge clk);
+            quiet = 0;
+          end else
+            bridge.push_write(pool[i % pool.size()], rand_line(), rand_range(0, 8), rand_range(4, 8), 0);
+          @(posedge clk);
+        end
+        writing = 0;
+      end
+
+      // Bursts of reads of lines in flight
+      begin
+        while (writing) begin
+          if (bridge.read_addr_q.size() < 2 && !quiet) begin
+            live.delete();
+            foreach (pool[k]) begin
+              ln = find_line(pool[k]);
+              if (ln != null && (ln.state == ST_WRITTEN || ln.state == ST_PROG))
+                live.push_back(pool[k]);
+            end
+            if (live.size() != 0) begin
+              addr = live[rand_range(0, live.size() - 1)];
+              burst = rand_range(3, 8);
+              for (int r = 0; r < burst; r++)
+                bridge.push_read(addr, 0);
+
+              // Leave each burst alone in the read queue, so that its hits pile up on one entry
+              while (bridge.reads_waiting() != 0 && writing)
+                @(posedge clk);
+            end
+          end
+          @(posedge clk);
+        end
+      end
+
+      // A read of a line between its two beats, ahead of the stream
+      begin
+        gap_seen = 0;
+        in_flight_max = 0;
+        while (writing) begin
+          if (in_flight > in_flight_max)
+            in_flight_max = in_flight;
+          if (bridge.write_active && bridge.write_beat == 1 && bridge.write_gap > 3) begin
+            if (!gap_seen) begin
+              bridge.push_read_first(bridge.write_addr);
+              filling_reads++;
+            end
+            gap_seen = 1;
+          end else
+            gap_seen = 0;
+          @(posedge clk);
+        end
+      end
+    join
+    $display("entries: %0d rewrites of held lines, %0d reads during a fill, %0d reads answered", rewrites,
+             filling_reads, bridge.responses);
+    check(in_flight_max == 64, $sformatf("entries: %0d lines held at once, the engine has 64 entries", in_flight_max));
+    final_checks("entries");
+  endtask
+
+  // --------------------------------------------------------------------------------------------------------------
   // Run control
 
   initial begin
@@ -1754,6 +2029,14 @@ module wve_tb;
       "mixed": begin
         watchdog_limit = 60000;
         test_mixed(4, 2500);
+      end
+      "words": begin
+        watchdog_limit = 40000;
+        test_words();
+      end
+      "entries": begin
+        watchdog_limit = 60000;
+        test_entries();
       end
       "fourstate": begin
         watchdog_limit = 20000;

@@ -202,6 +202,7 @@ package wve_tb_pkg;
     longint       pulse_edge;
     bit           nopulse;
     int           nopulse_eq;
+    bit           fresh;
     longint       history_edge [$];
     logic [511:0] history_data [$];
     function new();
@@ -385,6 +386,7 @@ package wve_tb_pkg;
     end
     if (ln.state != ST_WRITTEN)
       ln.preread = 0;
+    ln.fresh = (ln.state != ST_WRITTEN);
     set_state(ln, ST_WRITTEN);
     ln.has_data = 1;
     ln.data = data;
@@ -493,6 +495,10 @@ package wve_tb_pkg;
     kind = read_kind[at_edge % 8];
     return 1;
   endfunction
+
+  // Line that takes a new entry and has sent beat 0 but not beat 1, and reads of each line not yet answered
+  int     fill_fresh_addr = -1;
+  int     reads_outstanding [int];
 
   // Certain misses waiting for their array read
   int     miss_addr [$];
