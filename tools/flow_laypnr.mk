@@ -13,12 +13,14 @@ FLOW_VIEWS = $(CURDIR)/build/views
 # by flow-netlist and marked old with -o.
 FLOW_MAKE = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FLOW_CONFIG) WORK_HOME=$(FLOW_WORK) \
 	OPENROAD_EXE=$(FLOW_OPENROAD) NUM_CORES=8 SYNTH_NETLIST_FILES=$(FLOW_NETLIST) SDC_FILE=$(FLOW_SDC) \
+	LAYER_PARASITICS_FILE=$(CURDIR)/tools/flow_rc.tcl \
 	-o $(FLOW_RESULTS)/1_2_yosys.v -o $(FLOW_RESULTS)/1_2_yosys.sdc
 
 # DEF of a stage, written by laypnr, for OpenROAD, the picture and sign-off's early run
 FLOW_TO_DEF = DEF_FROM=$(FLOW_RESULTS)/$(1).odb DEF_TO=$(FLOW_WORK)/def/$(1).def $(FLOW_OPENROAD) -exit -no_splash tools/flow_def.tcl
 
-.PHONY: flow-netlist flow-floorplan flow-place flow-cts flow-grt flow-route flow-picture check-floorplan check-floorplan-bad
+.PHONY: flow-netlist flow-floorplan flow-place flow-cts flow-grt flow-route flow-final flow-picture check-floorplan \
+	check-floorplan-bad check-gds-bad
 
 flow-netlist: $(FLOW_NETLIST) $(FLOW_SDC)
 	mkdir -p $(FLOW_RESULTS) $(FLOW_WORK)/def
@@ -45,10 +47,37 @@ flow-route: flow-grt
 	$(FLOW_MAKE) route
 	$(call FLOW_TO_DEF,5_route)
 
-# Picture of the placed design, drawn by OpenROAD from the DEF
-flow-picture: flow-place
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FLOW_WORK)/def/3_place.def PICTURE_PNG=doc/layout.png PICTURE_WIDTH=800 \
+# Finish: fill, final database and DEF, and the GDS with the SRAM layouts merged in. The stock layer
+# technology file streams metal fill to no layer of the kit, and placement blockages and regions to
+# made-up layers: its copy maps each metal's fill to the fill datatype and leaves the other two out.
+FLOW_FINAL = $(FLOW_WORK)/final
+FLOW_LYT = $(FLOW_WORK)/objects/sky130hd_fill.lyt
+FLOW_FILL_MAP = ;'met1.FILL : 36/28';'met2.FILL : 41/28';'met3.FILL : 34/28';'met4.FILL : 51/28';'met5.FILL : 59/28'
+
+$(FLOW_LYT): $(FLOW_HOME)/platforms/sky130hd/sky130hd.lyt
+	mkdir -p $(dir $@)
+	sed -e "s|\('via.pin : 68/58'\))</layer-map>|\1$(FLOW_FILL_MAP))</layer-map>|" \
+	  -e "s|<produce-placement-blockages>true|<produce-placement-blockages>false|" \
+	  -e "s|<produce-regions>true|<produce-regions>false|" $< > $@
+	grep -q "met5.FILL : 59/28" $@
+
+flow-final: flow-route $(FLOW_LYT)
+	$(FLOW_MAKE) KLAYOUT_TECH_FILE=$(FLOW_LYT) finish
+	mkdir -p $(FLOW_FINAL)
+	cp $(FLOW_RESULTS)/6_final.def $(FLOW_FINAL)/wve.def
+	klayout -b -r tools/flow_gds.py -rd gds_in=$(FLOW_RESULTS)/6_final.gds -rd gds_out=$(FLOW_FINAL)/wve.gds
+
+# The GDS step on a stream without fill must stop
+check-gds-bad:
+	@if klayout -b -r tools/flow_gds.py -rd gds_in=tests/cases/gds_bad_no_fill.gds -rd gds_out=$(FLOW_WORK)/gds_bad.gds; then \
+	  echo "tests/cases/gds_bad_no_fill.gds: passed, but it has no fill"; exit 1; \
+	else echo "tests/cases/gds_bad_no_fill.gds: fails on missing fill, as it must"; fi
+
+# Picture of the final layout, drawn by OpenROAD from the DEF, in 128 colours to keep the file small
+flow-picture: flow-final
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FLOW_FINAL)/wve.def PICTURE_PNG=$(FLOW_WORK)/layout_full.png PICTURE_WIDTH=800 \
 	  ADDITIONAL_LEFS="$(wildcard $(FLOW_VIEWS)/*.lef)" openroad -exit -no_splash flow/picture.tcl
+	convert $(FLOW_WORK)/layout_full.png -colors 128 PNG8:doc/layout.png
 
 # Floorplan and scan targets on the placed database
 check-floorplan:
