@@ -20,6 +20,7 @@ VIEWS_DIR = $(ROOT_DIR)/build/views
 SRAM_NAMES = sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_1kbyte_1rw1r_8x1024_8
 export ADDITIONAL_LEFS = $(foreach name,$(SRAM_NAMES),$(VIEWS_DIR)/$(name).lef)
 export ADDITIONAL_LIBS = $(foreach name,$(SRAM_NAMES),$(VIEWS_DIR)/$(name)_TT_1p8V_25C.lib)
+export ADDITIONAL_GDS  = $(foreach name,$(SRAM_NAMES),$(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/$(name).gds)
 
 # Corners: setup at ss 100C 1.60 V, hold also at ff -40C 1.95 V
 KIT_LIB_DIR = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
@@ -58,6 +59,7 @@ export PLACE_DENSITY       = 0.50
 export GPL_TIMING_DRIVEN   = 1
 export GPL_ROUTABILITY_DRIVEN = 0
 export DONT_BUFFER_PORTS   = 0
+export PRE_RESIZE_TCL      = $(FLOW_DIR)/scan_enable.tcl
 export POST_RESIZE_TCL     = $(FLOW_DIR)/place_repair.tcl
 export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/padding.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/placed.tcl
@@ -66,7 +68,9 @@ export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/placed.tcl
 export PRE_CTS_TCL            = $(FLOW_DIR)/padding.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(FLOW_DIR)/cts.tcl
-export HOLD_SLACK_MARGIN      = 0.1
+# Keep a wider hold margin, because the routed and extracted design read 0.12 ns less hold slack at the
+# fast corner than the estimate at global route, on the input registers of the array read data
+export HOLD_SLACK_MARGIN      = 0.2
 export SETUP_SLACK_MARGIN     = 0
 
 # Routing layers: signals on met1 to met4, met5 for the supply straps
@@ -75,6 +79,10 @@ export MIN_CLK_ROUTING_LAYER = met3
 export MAX_ROUTING_LAYER     = met4
 export FASTROUTE_TCL         = $(FLOW_DIR)/routing_layers.tcl
 export PRE_GLOBAL_ROUTE_TCL  = $(FLOW_DIR)/global_route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/antennas.tcl
+
+# Finish: metal fill
+export USE_FILL = 1
 
 # Supplies
 export PWR_NETS_VOLTAGES = VPWR 1.8

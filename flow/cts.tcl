@@ -3,6 +3,7 @@
 # Read the constraints again with propagated clocks; the flow unsets SDC_FILE by this stage
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC_FILE)
+source $::env(FLOW_DIR)/scan_enable.tcl
 estimate_parasitics -placement
 repair_timing_helper
 source $::env(FLOW_DIR)/padding.tcl

@@ -7,3 +7,4 @@ set_global_routing_layer_adjustment met2 0.25
 set_global_routing_layer_adjustment met3 0.1
 set_global_routing_layer_adjustment met4 0.1
 source $::env(FLOW_DIR)/padding.tcl
+source $::env(FLOW_DIR)/scan_enable.tcl
