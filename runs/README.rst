@@ -42,3 +42,12 @@ Each row is a run that decided something; its record is the file named.
      - 0
      - 56.4% placed
      - place_first.rst
+   * - First whole sign-off
+     - GDS, sign-off
+     - -0.382 (slow corner)
+     - -0.565
+     - +0.151 (fast corner)
+     - 1,469 (free tracks on every edge)
+     - 0 router, 0 DRC
+     - die 6.30 mm2, 58.6%
+     - signoff_full.rst
