@@ -6,7 +6,7 @@ cases through it, and a second check followed once the protocols were
 written out. Rows R1 to R14 come from the first check and rows C1 to C6 from
 the second. Each fault is fixed in the specification as it stands, except
 C5, which is settled only when the clock tree is built. A row stays open
-until the run that covers it has passed.
+until the run that covers it has passed; the state names that run.
 
 .. list-table::
    :header-rows: 1
@@ -28,7 +28,7 @@ until the run that covers it has passed.
        budget from the measured cell area, west column as a second tier
        where the core is too narrow.
      - floorplan check script at the first placement
-     - open
+     - closed (floorplan check; west column beside the row, not a tier)
    * - R2
      - A read registered at the grant edge of a pulse on its bank sends
        arr_cancel one edge before beat 0. The array then runs the pulse,
@@ -40,7 +40,7 @@ until the run that covers it has passed.
        array has taken a beat, no grant goes to a bank with a registered
        read, and the outcome at each offset is tabled.
      - +test=cancel (offsets -3 to +5 with assertions), pipeline model
-     - open
+     - closed (+test=cancel, pipeline model)
    * - R3
      - A read that hits the line buffer still cancels the pulse on its bank
        and leaves the lane waiting for a read that never uses the bank.
@@ -48,7 +48,7 @@ until the run that covers it has passed.
      - Cancel gated by the entry-table miss in the same stage.
      - +test=cancel (no arr_cancel for a hit), pipeline model, first
        routed run (cancel stage slack)
-     - open
+     - closed (+test=cancel; cancel stage met at sign-off)
    * - R4
      - A hit that is ready before an older miss on a busy bank leaves first,
        so both requesters get the wrong line, or it waits while its entry is
@@ -57,7 +57,7 @@ until the run that covers it has passed.
      - In-order read queue, buffer reads of a hit issued at the queue head,
        forward-pending count per entry blocking release and replacement.
      - message model, +test=ordering
-     - open
+     - closed (message model, +test=ordering)
    * - R5
      - A second write to a line replaces its new data and pauses between
        beats. The encoder picks the entry in the gap, codes the new beat 0
@@ -66,7 +66,7 @@ until the run that covers it has passed.
      - Filling bit per entry, no pick of a filling entry, same-line writes
        held from the pick on, a hit on a filling entry waits.
      - message model, +test=ordering (rewrites with gaps between beats)
-     - open
+     - closed (message model, +test=ordering)
    * - R6
      - The encoder starts only when a lane frees, so each lane idles about
        10 cycles per line and eight lanes give one line per 25.2 cycles
@@ -74,7 +74,7 @@ until the run that covers it has passed.
      - high
      - Encode ahead into a staging register and load a lane in one cycle.
      - +test=workload (loop cycles at most 192)
-     - open
+     - closed (+test=workload, 189.7 cycles)
    * - R7
      - A steady host read stream holds the array port, verify reads and
        pre-reads never get a slot, the lanes stop, the entries fill and
@@ -83,7 +83,7 @@ until the run that covers it has passed.
      - After each host read line another waiting request takes the next
        slot, and the lane stall and read latency bounds are stated.
      - pipeline model (liveness), +test=storm
-     - open
+     - closed (pipeline model, +test=storm)
    * - R8
      - With rst_n alone the AHB slave accepts transfers while the core is in
        reset. hresetn during a request clears the held address and data
@@ -97,7 +97,7 @@ until the run that covers it has passed.
        lengths derived.
      - +test=resets (each reset alone at its minimum length, in each cycle
        of an access, in mid-traffic, and an access right after each reset)
-     - open
+     - closed (+test=resets), with C7 open
    * - R9
      - irq is an hclk output fed from clk status without a synchronizer, and
        after a clearing write the handler can still see it high.
@@ -107,7 +107,7 @@ until the run that covers it has passed.
        have fallen.
      - +test=limits (irq after each clearing write), sign-off crossings
        check
-     - open
+     - closed (crossings check, +test=limits)
    * - R10
      - Change A needs an equal-cost term that a synthesized less-than
        compare does not have, so it would take about 160 gates instead of
@@ -118,7 +118,7 @@ until the run that covers it has passed.
        about 3 spare gates a word.
      - first routed run (trial metal-only change), equivalence check of the
        respin netlist against the changed RTL
-     - open
+     - open (trial metal-only change not run yet)
    * - R11
      - A plain spare flop starts at 1 in a gate simulation from all ones,
        so Change B's bit is set after reset. The only stock antenna repair
@@ -128,7 +128,7 @@ until the run that covers it has passed.
        each spare set carries unconnected antenna diodes.
      - first routed run (respin gate simulation from all ones, layer
        comparison through li1, antenna check)
-     - open
+     - open (respin not built yet)
    * - R12
      - A 32-bit popcount of full adders settles in about 8.5 ns at the slow
        corner and misses the stage by about 1.3 ns.
@@ -136,7 +136,7 @@ until the run that covers it has passed.
      - Popcount in 16-bit halves and then their sum, encoder of five
        stages, stage budget derived from the kit's scan flop.
      - first routed run (slow corner timing with scan flops and OCV)
-     - open
+     - open (placed slack +0.15 ns; routed -0.38 ns on bridge inputs)
    * - R13
      - Drivers of the macros' side pins lie up to about 170 um inside the
        macro channels, beyond 150 um of any grid spare set.
@@ -144,7 +144,7 @@ until the run that covers it has passed.
      - Spare sets along each macro channel at the grid pitch, and reach
        measured on the placed design.
      - spare reach script
-     - open
+     - closed (spare reach 116 um)
    * - R14
      - Macros flush with the core edge put their tied port-1 inputs on the
        face against the boundary, where no route reaches them.
@@ -152,7 +152,7 @@ until the run that covers it has passed.
      - A routing-only margin of at least 10 um between core and die on the
        south and west.
      - first routed run (no unrouted net, tie nets routed)
-     - open
+     - closed (first routed run, 0 unrouted nets)
    * - C1
      - A write that clears STATUS waits for irq to fall. If a new cause sets
        irq again before it falls, the write never completes and the AHB bus
@@ -161,7 +161,7 @@ until the run that covers it has passed.
      - The write completes IRQ_SETTLE = 4 hclk cycles after the
        acknowledge is seen, whatever irq reads.
      - +test=limits (clearing writes with and without a new cause)
-     - open
+     - closed (+test=limits, unit bench)
    * - C2
      - A steady stream of host read misses takes all slots, so first
        pulses and replays never start and writes stop.
@@ -170,7 +170,7 @@ until the run that covers it has passed.
        each read line, and the starvation rule holds br_rd_ready low for a
        pulse refused K_STARVE times.
      - +test=storm, pipeline model
-     - open
+     - closed (pipeline model, +test=storm)
    * - C3
      - A pulse withdrawn after the array took beat 0 but before beat 1
        leaves half a pulse in the array.
@@ -178,7 +178,7 @@ until the run that covers it has passed.
      - arr_cancel is sent also when only beat 0 was taken, and the array
        discards that beat.
      - +test=cancel (offset -1), pipeline model
-     - open
+     - closed (+test=cancel offset -1, pipeline model)
    * - C4
      - Repeated reads of one buffered line keep its forward-pending count
        above zero, so the entry is never released and writes to the line
@@ -187,7 +187,7 @@ until the run that covers it has passed.
      - A DONE entry takes no new hits, and reads of it are served as
        misses.
      - message model, +test=ordering
-     - open
+     - closed (message model, +test=entries)
    * - C5
      - The clock trunk from the east reaches the west end after about 3.5
        to 4 ns, but a bridge output must reach its pin within
@@ -198,7 +198,7 @@ until the run that covers it has passed.
        clock tree is built.
      - first routed run (insertion and output budget at the bridge port
        registers)
-     - open
+     - open (stock tree passes the port checks but the bridge paths miss by 0.38 ns)
    * - C6
      - Registered write ports take a second write to a line in the cycle in
        which the plan says it is held, because br_wr_ready is still high
@@ -207,7 +207,7 @@ until the run that covers it has passed.
      - br_wr_ready is low at the start of each line until the first beat's
        address has been looked up.
      - message model, +test=ordering
-     - open
+     - closed (message model, +test=ordering)
    * - C7
      - A transfer whose address phase is sampled at the first hclk edge
        after hresetn rises is answered OKAY and lost, because the slave is
@@ -228,14 +228,14 @@ until the run that covers it has passed.
        that raises br_wr_ready. A read and a write of one line looked up in
        one cycle take the read first.
      - message model, +test=ordering, control smoke bench (MC-1)
-     - open
+     - closed (message model, +test=ordering, smoke bench)
    * - F2
      - A same-line write replaces an entry whose previous fill is still in
        flight, and the encoder picks a line that mixes the two writes.
      - high
      - Replacement in place also needs the filling bit clear.
      - message model, control smoke bench (MC-2)
-     - open
+     - closed (message model, smoke bench)
    * - F3
      - A steady read stream to a line keeps its forward-pending count above
        zero, so a held same-line write never proceeds.
@@ -243,14 +243,14 @@ until the run that covers it has passed.
      - br_rd_ready is held low while a write waits only on its entry's
        pending reads.
      - message model, control smoke bench (MC-3)
-     - open
+     - closed (message model, smoke bench)
    * - F4
      - A miss waiting in the read queue does not block a pulse to its bank,
        so a lane programs the line first and the miss returns a later write.
      - high
      - An unsent miss in the queue blocks pulse grants to its bank.
      - message and pipeline models, +test=ordering
-     - open
+     - closed (models, +test=ordering)
    * - F5
      - The cancel window ran to the end of the verify wait, 2 cycles past
        the pulse, so a late miss cancelled a finished pulse and the lane
@@ -259,4 +259,4 @@ until the run that covers it has passed.
      - A running pulse is cancellable only within the pulse time
        (PULSE_TIME) and the verify wait, whichever ends first.
      - pipeline model, +test=cancel
-     - open
+     - closed (pipeline model, +test=cancel)
