@@ -914,8 +914,8 @@ core flops next to them. Stages from the core into a bridge output register
 lose that skew from their budget, and stages from a bridge input register
 into the core need hold repair for it. All input ports have a minimum delay
 of 0 ns, so each input pin register needs a pin-to-D delay above its clock
-insertion at the fast corner. The hold cells that this takes are
-[to be measured, first routed run].
+insertion at the fast corner. The hold cells that this takes were
+not counted in the first routed run.
 
 Spare cells
 ~~~~~~~~~~~
@@ -971,8 +971,8 @@ across the core height, the met5 share holds when::
 For a 2.5:1 core this is w / p >= 0.37 x I_total (in A). The macros alone
 draw 34.4 mA, for which 1.6 um straps need a pitch of at most 125 um. At
 100 mA (160 mW) the pitch must be 43 um or less. The met5 pitch is therefore
-set from the block's power, which is [to be measured, first routed run with
-the workload activity], and the drop is measured by the sign-off run.
+set from the block's power, which is 200.5 mW on the workload in the first
+whole sign-off run, and the drop is measured by the sign-off run.
 
 Lane count
 ----------
@@ -1041,13 +1041,15 @@ measured" have not been run.
        placement run)
    * - Clock insertion at bridge and array port registers
      - about 3.3 and 3.8 ns
-     - [to be measured, first routed run]
+     - not measured per group; clock latency 4.49 ns, skew 0.42 ns, port
+       register skew 0.16 ns with the stock tree (first whole sign-off run)
    * - Worst setup slack at the slow corner
      - 0 ns or more
-     - [to be measured, first routed run]
+     - -0.382 ns on 3 bridge write inputs, -0.035 ns on 1 response output
+       (first whole sign-off run)
    * - Static drop per rail
      - at most 48 mV
-     - [to be measured, sign-off run]
+     - 43.9 mV, 2.44% (first whole sign-off run)
    * - Longest scan chain
      - at most 1,000 flops
      - 779 (31 clk chains of 778 or 779, hclk chain of 112; scan flush of
