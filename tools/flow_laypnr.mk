@@ -20,7 +20,7 @@ FLOW_MAKE = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FLOW_CONFIG) WORK_H
 FLOW_TO_DEF = DEF_FROM=$(FLOW_RESULTS)/$(1).odb DEF_TO=$(FLOW_WORK)/def/$(1).def $(FLOW_OPENROAD) -exit -no_splash tools/flow_def.tcl
 
 .PHONY: flow-netlist flow-floorplan flow-place flow-cts flow-grt flow-route flow-final flow-picture check-floorplan \
-	check-floorplan-bad check-gds-bad
+	check-floorplan-bad check-gds-bad spare-map spare-map-bad handoff late-change-reach late-change-reach-bad
 
 flow-netlist: $(FLOW_NETLIST) $(FLOW_SDC)
 	mkdir -p $(FLOW_RESULTS) $(FLOW_WORK)/def
@@ -94,3 +94,66 @@ check-floorplan-bad:
 	    echo "$$case: fails on $$item, as it must"; \
 	  else echo "$$case: exit $$code, no FAIL on $$item"; status=1; fi; \
 	done; exit $$status
+
+# Spare-cell map, reach and share on the final layout; the table and picture go to doc/ only from a passing run
+SPARE_MAP_RUN = MAP_DESIGN=$(FLOW_RESULTS)/6_final.odb \
+	MAP_PLACE_LOG=$(FLOW_WORK)/logs/sky130hd/wve/base/3_1_place_gp_skip_io.log \
+	$(FLOW_OPENROAD) -threads 2 -exit -no_splash scripts/spare_map.tcl
+
+spare-map:
+	mkdir -p $(CURDIR)/build/spares
+	MAP_TABLE=$(CURDIR)/build/spares/spare_map.txt MAP_SVG=$(CURDIR)/build/spares/spare_map.svg $(SPARE_MAP_RUN)
+	cp build/spares/spare_map.txt doc/spare_map.txt
+	convert build/spares/spare_map.svg PNG8:doc/spare_map.png
+
+# Each bad case must make the spare map fail on the item that it names
+spare-map-bad:
+	@mkdir -p $(CURDIR)/build/spares; status=0; for case in tests/cases/spare_map_bad_*.tcl; do \
+	  item=$$(sed -n 's/^set expected_failure "\(.*\)"$$/\1/p' $$case); \
+	  log=$(CURDIR)/build/spares/$$(basename $$case .tcl).log; \
+	  MAP_EDIT=$$case $(SPARE_MAP_RUN) > $$log 2>&1; \
+	  code=$$?; \
+	  if [ $$code -ne 0 ] && grep -q "^FAIL $$item:" $$log; then \
+	    echo "$$case: fails on $$item, as it must"; \
+	  else echo "$$case: exit $$code, no FAIL on $$item"; status=1; fi; \
+	done; exit $$status
+
+# Hand-off views: LEF, netlist and SDC once, and a Liberty model and SPEF for each corner, each corner in a
+# session of its own so that no corner's delays leak into another's model
+HANDOFF_DIR = $(CURDIR)/build/handoff
+HANDOFF_CORNERS = ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+HANDOFF_SRAM_LIBS = $(wildcard $(FLOW_VIEWS)/*.lib)
+
+handoff: flow-final
+	mkdir -p $(HANDOFF_DIR)
+	grep -v set_driving_cell $(FLOW_SDC) > $(HANDOFF_DIR)/wve_func_views.sdc
+	cp $(FLOW_FINAL)/wve.gds $(HANDOFF_DIR)/wve.gds
+	first=1; for corner in $(HANDOFF_CORNERS); do \
+	  HANDOFF_OUT=$(HANDOFF_DIR) HANDOFF_CORNER=$$corner HANDOFF_FIRST=$$first \
+	  HANDOFF_CELL_LIB=$(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__$$corner.lib \
+	  HANDOFF_MACRO_LIBS="$(HANDOFF_SRAM_LIBS)" HANDOFF_DB=$(FLOW_RESULTS)/6_final.odb \
+	  HANDOFF_SDC=$(HANDOFF_DIR)/wve_func_views.sdc HANDOFF_RC_RULES=$(FLOW_HOME)/platforms/sky130hd/rcx_patterns.rules \
+	  $(FLOW_OPENROAD) -threads 8 -exit -no_splash tools/handoff.tcl > $(HANDOFF_DIR)/$$corner.log 2>&1 \
+	    || { tail -20 $(HANDOFF_DIR)/$$corner.log; exit 1; }; \
+	  first=0; done
+	ls -l $(HANDOFF_DIR)
+
+# Clock report on the final database, in one session of two threads for each mode and corner
+CLOCK_REPORT_CMD = CLOCK_DESIGN=$(FLOW_RESULTS)/6_final.odb CLOCK_VIEWS=$(FLOW_VIEWS) \
+	$(FLOW_OPENROAD) -threads 2 -exit -no_splash scripts/clock_report.tcl
+
+# Reach of the two late changes to the free spares, on the routed database
+LATE_CHANGE_WORK = $(CURDIR)/build/late_change
+LATE_CHANGE_RUN = LATE_CHANGE_DESIGN=$(FLOW_RESULTS)/5_route.odb $(FLOW_OPENROAD) -threads 2 -exit -no_splash scripts/late_change_reach.tcl
+
+late-change-reach:
+	mkdir -p $(LATE_CHANGE_WORK)
+	LATE_CHANGE_TABLE=$(CURDIR)/runs/late_change_reach.txt $(LATE_CHANGE_RUN) | tee $(LATE_CHANGE_WORK)/late_change_reach.log; exit $${PIPESTATUS[0]}
+
+# Each bad case must make the reach check fail on the item that it names
+late-change-reach-bad:
+	@mkdir -p $(LATE_CHANGE_WORK); status=0; for case in tests/cases/late_change_bad_*.tcl; do \
+	  item=$$(sed -n 's/^set expected_failure "\(.*\)"$$/\1/p' $$case); name=$$(basename $$case .tcl); \
+	  LATE_CHANGE_EDIT=$$case LATE_CHANGE_TABLE=$(LATE_CHANGE_WORK)/$$name.txt $(LATE_CHANGE_RUN) > $(LATE_CHANGE_WORK)/$$name.log 2>&1; code=$$?; \
+	  if [ $$code -ne 0 ] && grep -q "^FAIL $$item:" $(LATE_CHANGE_WORK)/$$name.log; then echo "$$case: fails on $$item, as it must"; \
+	  else echo "$$case: exit $$code, no FAIL on $$item"; status=1; fi; done; exit $$status
