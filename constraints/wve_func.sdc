@@ -101,11 +101,16 @@ set_input_delay {*}$at_hclk -min 0.0 [get_ports {scan_in[31]}]
 set_output_delay {*}$at_hclk -max 3.7 [get_ports {scan_out[31]}]
 set_output_delay {*}$at_hclk -min 0.0 [get_ports {scan_out[31]}]
 
-# Bound each raw reset to one clk period on its way to the reset synchronizers, since it is asserted
+# hclk: bus reset, 9 ns. AHB-Lite releases hresetn synchronously to hclk, so it resets the slave's registers
+# directly and its release is timed by their recovery and removal checks.
+set_input_delay {*}$at_hclk -max 9.0 [get_ports hresetn]
+set_input_delay {*}$at_hclk -min 0.0 [get_ports hresetn]
+
+# Bound the raw core reset to one clk period on its way to the reset synchronizer, since it is asserted
 # asynchronously
-set_max_delay -ignore_clock_latency 9.259 -from [get_ports {rst_n hresetn}]
-# Drop the hold and removal checks of the raw resets, because the synchronizers own the release
-set_false_path -hold -from [get_ports {rst_n hresetn}]
+set_max_delay -ignore_clock_latency 9.259 -from [get_ports rst_n]
+# Drop the hold and removal checks of the raw core reset, because the synchronizer owns the release
+set_false_path -hold -from [get_ports rst_n]
 
 # hclk to clk: request
 set request [get_cells {u_ahb.req$*}]

@@ -97,7 +97,7 @@ until the run that covers it has passed; the state names that run.
        lengths derived.
      - +test=resets (each reset alone at its minimum length, in each cycle
        of an access, in mid-traffic, and an access right after each reset)
-     - closed (+test=resets), with C7 open
+     - closed (+test=resets)
    * - R9
      - irq is an hclk output fed from clk status without a synchronizer, and
        after a clearing write the handler can still see it high.
@@ -213,11 +213,14 @@ until the run that covers it has passed; the state names that run.
        after hresetn rises is answered OKAY and lost, because the slave is
        still held by its reset synchronizer.
      - medium
-     - None yet. The interface specification asks for the first transfer at
-       the third edge or later. The testbench's first access after hresetn
-       starts there.
-     - +test=resets
-     - open
+     - hresetn, which AHB-Lite releases synchronously to hclk, resets the
+       slave's registers directly, without a synchronizer, and its release
+       is timed against hclk. A transfer at the first edge after release is
+       taken.
+     - unit bench regs_reset_tb (early access, through the top), +test=resets
+       (first and second edge after hresetn, alone and with rst_n)
+     - closed (+test=resets and the unit bench; both fail on the previous
+       RTL)
    * - F1
      - The lookup raises br_wr_ready one edge before beat 0 transfers. A read
        registered in that gap hits the old line, which beat 0 then

@@ -88,9 +88,11 @@ Resets
 ------
 
 rst_n resets the clk domain and hresetn the hclk domain. Both are active
-low. They may be asserted at any time, without a clock, and are released
-inside the block through a synchronizer in their own domain, so they may
-rise at any time too. Both clocks must run while either reset is asserted,
+low and may be asserted at any time, without a clock. rst_n is released
+inside the block through a synchronizer, so it may rise at any time.
+hresetn must rise synchronously to hclk, as AHB-Lite requires, within the
+AHB-Lite input budget of 9 ns after the hclk edge, because the slave's
+registers take it without a synchronizer. Both clocks must run while either reset is asserted,
 and each reset must be held for at least its minimum length (specification,
 Clocks, modes and resets).
 
@@ -168,7 +170,7 @@ Scan
 The block has 32 chains, scan_in[i] to scan_out[i]. Chains 0 to 30 are on
 clk and chain 31 is on hclk. The chain lengths are listed with the
 delivered views. With scan_mode = 1 the reset
-synchronizers are bypassed and the flops take the raw rst_n and hresetn,
+synchronizer of rst_n is bypassed and the flops take the raw rst_n and hresetn,
 which must be held high while shifting. scan_en forces the clock gates
 open. Capture runs with scan_en = 0 and scan_mode = 1 at the shift rate,
 and since the crossings between clk and hclk are not timed in test, the

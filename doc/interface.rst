@@ -59,9 +59,9 @@ driven by sky130_fd_sc_hd__buf_2 and the outputs carry 20 fF.
    * - hresetn
      - in
      - 1
-     - async
-     -
-     - hclk-domain reset, active low
+     - hclk
+     - 9.0
+     - hclk-domain reset, active low, released synchronously to hclk
    * - br_wr_valid
      - in
      - 1
@@ -999,10 +999,7 @@ Where requests meet
      - The slave goes idle with hreadyout high. The access in flight
        completes in clk with no response, and the next access waits until
        the acknowledge reads low.
-   * - AHB transfer in the first two hclk cycles after hresetn rises
-     - The slave is still held by its reset synchronizer, which releases at
-       the second hclk edge after hresetn rises. A transfer whose address
-       phase is sampled at the first edge is answered OKAY and lost, so the
-       first transfer must start at the third edge or later. This is a
-       known weakness (design review, case C7), since the slave accepts a
-       transfer while its logic is still in reset.
+   * - AHB transfer at the first hclk edge after hresetn rises
+     - The slave is out of reset at that edge and takes the transfer. It is
+       answered as any other, with the register's data on a read, and a
+       write takes effect.

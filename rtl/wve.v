@@ -74,22 +74,15 @@ module wve #(
 
     integer n;
 
-    // Reset synchronizers
+    // Core reset synchronizer. hresetn needs none: AHB-Lite asserts it asynchronously and releases it
+    // synchronously to hclk, so it resets the hclk registers of the slave directly (timed against hclk).
     wire core_rst_n;
-    wire ahb_rst_n;
 
     wve_reset_sync u_core_reset (
         .clk       (clk),
         .rst_n_in  (rst_n),
         .scan_mode (scan_mode),
         .rst_n_out (core_rst_n)
-    );
-
-    wve_reset_sync u_ahb_reset (
-        .clk       (hclk),
-        .rst_n_in  (hresetn),
-        .scan_mode (scan_mode),
-        .rst_n_out (ahb_rst_n)
     );
 
     assign scan_out = {SCAN_CHAINS{1'b0}};
@@ -119,7 +112,7 @@ module wve #(
 
     wve_ahb u_ahb (
         .hclk          (hclk),
-        .hrst_n        (ahb_rst_n),
+        .hrst_n        (hresetn),
         .rst_n         (rst_n),
         .scan_en       (scan_en),
         .scan_mode     (scan_mode),

@@ -4,6 +4,8 @@ module wve_ahb #(
     parameter IRQ_SETTLE = 4
 ) (
     input  wire        hclk,
+    // The hresetn port itself, with no synchronizer: asserted asynchronously and released synchronously to
+    // hclk (AHB-Lite), so every register below takes a transfer at the first hclk edge after it rises.
     input  wire        hrst_n,
     input  wire        rst_n,
     input  wire        scan_en,
@@ -50,7 +52,8 @@ module wve_ahb #(
     wire       hold_clk;
     wire       rdata_clk;
 
-    // Acknowledge and irq synchronizers
+    // Acknowledge and irq synchronizers. hresetn lasts at least 4 hclk cycles, so the clk side has dropped an
+    // acknowledge of a request cut by hresetn before the acknowledge synchronizer samples it again.
     wve_sync u_ack_sync (
         .clk   (hclk),
         .rst_n (hrst_n),

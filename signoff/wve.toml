@@ -97,14 +97,7 @@ from = ["u_regs.ack_rdata"]
 to = ["u_ahb.ahb_hrdata"]
 reason = "the read data stays in its clk register from the acknowledge until the request falls, and hclk loads it only after the synchronized acknowledge"
 
-# Raw resets into their reset synchronizers
-[[crossing]]
-scheme = "reset"
-from = ["hresetn"]
-to = ["u_ahb_reset.meta", "u_ahb_reset.sync"]
-modes = ["func"]
-reason = "the bus reset is asserted asynchronously and released through its hclk reset synchronizer"
-
+# Raw core reset into its reset synchronizers
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]

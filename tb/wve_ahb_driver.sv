@@ -54,6 +54,7 @@ module wve_ahb_driver (
   int unsigned errors;
   int unsigned aborts;
   longint      last_done_edge;
+  realtime     address_time;
 
   initial begin
     select_q = 1'b0;
@@ -126,8 +127,10 @@ module wve_ahb_driver (
         aborted = 1;
         break;
       end
-      if (ahb_hreadyout === 1'b1)
+      if (ahb_hreadyout === 1'b1) begin
+        address_time = $realtime;
         break;
+      end
     end
 
     // Data phase

@@ -21,6 +21,9 @@ module wve_tb;
   localparam int EV_ABORT = 4;
   localparam int EV_DONE  = 5;
 
+  localparam real HCLK_PERIOD = 20.0;
+  localparam real HRESET_RELEASE = 3.0;
+
   // Clocks and resets
   logic   clk;
   logic   hclk;
@@ -190,8 +193,26 @@ module wve_tb;
     hclk = 1'b0;
     #1;
     #(hclk_phase);
-    forever #10 hclk = ~hclk;
+    forever #(HCLK_PERIOD / 2.0) hclk = ~hclk;
   end
+
+  // Reset edges, for judging the first accesses after them
+  realtime hclk_rise_time;
+  realtime core_asserted_at;
+  realtime core_released_at;
+  realtime bus_released_at;
+
+  always @(posedge hclk)
+    hclk_rise_time = $realtime;
+
+  always @(negedge rst_n)
+    core_asserted_at = $realtime;
+
+  always @(posedge rst_n)
+    core_released_at = $realtime;
+
+  always @(posedge hresetn)
+    bus_released_at = $realtime;
 
   always @(posedge clk)
     cycle <= cycle + 1;
@@ -361,11 +382,20 @@ module wve_tb;
     rst_n = 1'b1;
   endtask
 
+  // Bus reset, released just after an hclk edge as AHB-Lite requires
   task automatic ahb_reset_for(real length_ns);
     hresetn = 1'b0;
     #(length_ns);
+    if ($realtime - hclk_rise_time > HRESET_RELEASE + 0.01) begin
+      @(posedge hclk);
+      #(HRESET_RELEASE);
+    end
     hresetn = 1'b1;
   endtask
+
+  function automatic bit core_low_at(realtime when);
+    return core_asserted_at <= when && (core_released_at < core_asserted_at || core_released_at > when);
+  endfunction
 
   function automatic real core_reset_min();
     return 16.0 * clk_period;
@@ -1413,6 +1443,76 @@ module wve_tb;
     check(tries <= 3, $sformatf("%s: core out of reset on the AHB side within 3 accesses (%0d)", what, tries));
   endtask
 
+  function automatic string access_kind(bit write);
+    if (write)
+      return "write";
+    return "read";
+  endfunction
+
+  function automatic string response_name(bit error);
+    if (error)
+      return "ERROR";
+    return "OKAY";
+  endfunction
+
+  // Read back a write and follow the register if it was lost
+  task automatic read_back(logic [11:0] address, logic [31:0] wanted, string what);
+    logic [31:0] seen;
+    reg_read(address, seen);
+    check(seen === wanted, $sformatf("%s: write of %08h to %03h reads back %08h", what, wanted, address, seen));
+    reg_effect(address, seen);
+  endtask
+
+  // First access after hresetn, its address phase sampled at the given hclk edge after the release. The slave
+  // answers ERROR while rst_n is low and until the core-in-reset flag clears (at most 4 hclk edges after rst_n
+  // rises), and OKAY at every other edge, so the access is repeated only while ERROR is allowed.
+  task automatic access_after_bus_reset(input bit write, input logic [11:0] address, input logic [31:0] wdata,
+                                        input int first_edge, input string what, output logic [31:0] rdata);
+    bit      error;
+    bit      aborted;
+    bit      core_low;
+    bit      core_flag;
+    int      tries;
+    realtime since;
+    string   access_name;
+    access_name = $sformatf("%s %03h", access_kind(write), address);
+    tries = 0;
+    do begin
+      ahb.access(write, address, wdata, 3'd2, 1'b1, rdata, error, aborted);
+      tries++;
+      if (aborted) begin
+        fail($sformatf("%s: access %0d after hresetn aborted", what, tries));
+        break;
+      end
+
+      // Check the first address phase against the release
+      if (tries == 1) begin
+        since = ahb.address_time - bus_released_at;
+        check(since > (first_edge - 1) * HCLK_PERIOD && since <= first_edge * HCLK_PERIOD,
+              $sformatf("%s: address phase sampled %0.3f ns after hresetn rises, at edge %0d expected", what,
+                        since, first_edge));
+      end
+
+      // Judge the response by the core reset at the address phase
+      core_low = core_low_at(ahb.address_time);
+      core_flag = core_low || ahb.address_time <= core_released_at + 4 * HCLK_PERIOD;
+      if (core_low && ahb.address_time - core_asserted_at > HCLK_PERIOD)
+        check(error, $sformatf("%s: access %0d (%s) answered OKAY while rst_n is low, ERROR expected", what,
+                               tries, access_name));
+      else if (error)
+        check(core_flag, $sformatf("%s: access %0d (%s) answered ERROR %0.3f ns after rst_n rises", what, tries,
+                                   access_name, ahb.address_time - core_released_at));
+    end while (error && tries < 8);
+    if (verbose)
+      $display("%s: %s answered %s at try %0d, %0.3f ns after hresetn and %0.3f ns after rst_n rise", what,
+               access_name, response_name(error), tries, ahb.address_time - bus_released_at,
+               ahb.address_time - core_released_at);
+    if (!aborted)
+      check(!error, $sformatf("%s: access after hresetn still answered ERROR after %0d tries", what, tries));
+    if (!aborted && !error && write)
+      reg_effect(address, wdata);
+  endtask
+
   task automatic test_resets();
     logic [31:0] rdata;
     logic [31:0] old_value;
@@ -1421,8 +1521,6 @@ module wve_tb;
     int unsigned accepted;
     int unsigned registered;
     longint      released_edge;
-    string       outcome;
-    string       response;
 
     init_regions(0, 16);
     traffic_rows = 64;
@@ -1468,6 +1566,43 @@ module wve_tb;
     check(bridge.reads_registered == registered + 1, "resets: read held through rst_n is registered");
     final_checks("resets bridge after rst_n");
 
+    // hresetn alone on an idle bus, with traffic in clk. The first access is sampled at the first or the second
+    // hclk edge after the release, and a write is read back after the next access. Writes go to REGION_INDEX,
+    // which the traffic does not use.
+    $display("resets: first access after hresetn");
+    set_distinct_registers();
+    traffic_on = 1;
+    fork
+      traffic();
+      begin
+        for (int first_edge = 1; first_edge <= 2; first_edge++) begin
+          for (int write = 1; write >= 0; write--) begin
+            string       what;
+            logic [31:0] value;
+            logic [31:0] wanted;
+            what = $sformatf("resets hresetn alone (%s at edge %0d)", access_kind(write), first_edge);
+            value = 32'h0000_0150 + first_edge;
+            @(posedge hclk);
+            #(1.0 + (rand32() % 15));
+            ahb_reset_for(80.0);
+            wait_hcycles(first_edge - 1);
+            if (write) begin
+              access_after_bus_reset(1'b1, REG_REGION_INDEX, value, first_edge, what, rdata);
+              reg_expect_value(REG_AMP_STEP, 32'h0000_0a09, {what, ", next access"});
+              read_back(REG_REGION_INDEX, value, what);
+            end else begin
+              void'(reg_model(REG_LOOP, wanted));
+              access_after_bus_reset(1'b0, REG_LOOP, '0, first_edge, what, rdata);
+              check(rdata === wanted, $sformatf("%s: LOOP reads %08h, expected %08h", what, rdata, wanted));
+            end
+            expect_all_registers(what);
+          end
+        end
+        traffic_on = 0;
+      end
+    join
+    final_checks("resets hresetn alone");
+
     // hresetn alone in each hclk cycle of an AHB access, with traffic in clk
     // The interrupted writes go to REGION_INDEX, which the traffic does not use
     $display("resets: hresetn in each cycle of an access");
@@ -1492,12 +1627,10 @@ module wve_tb;
                 ahb_reset_for(80.0);
               end
             join
-            // The slave's own reset synchronizer ends two edges after release
-            @(posedge hclk);
-            @(posedge hclk);
             if (write) begin
-              ahb.access(1'b0, REG_AMP_STEP, '0, 3'd2, 1'b1, rdata, error, aborted);
-              check(!error && !aborted && rdata === 32'h0000_0a09,
+              access_after_bus_reset(1'b0, REG_AMP_STEP, '0, 1, $sformatf("resets hresetn (write, cycle %0d)", offset),
+                                     rdata);
+              check(rdata === 32'h0000_0a09,
                     $sformatf("resets hresetn (write, cycle %0d): first access reads AMP_STEP %08h", offset, rdata));
               reg_read(target, rdata);
               check(rdata === old_value || rdata === (value & 32'h0000_03ff),
@@ -1505,8 +1638,9 @@ module wve_tb;
                               offset, rdata));
               reg_effect(target, rdata);
             end else begin
-              ahb.access(1'b0, REG_WEIGHTS, '0, 3'd2, 1'b1, rdata, error, aborted);
-              check(!error && !aborted && rdata === 32'h0000_0504,
+              access_after_bus_reset(1'b0, REG_WEIGHTS, '0, 1, $sformatf("resets hresetn (read, cycle %0d)", offset),
+                                     rdata);
+              check(rdata === 32'h0000_0504,
                     $sformatf("resets hresetn (read, cycle %0d): first access reads WEIGHTS %08h, not a stale value",
                               offset, rdata));
             end
@@ -1551,44 +1685,68 @@ module wve_tb;
       expect_all_registers($sformatf("resets registers after rst_n in cycle %0d", offset));
     end
 
-    // Both resets together, random overlap, in mid-traffic
+    // Both resets together in mid-traffic: at their minimum lengths from one instant, with hresetn ending
+    // while rst_n is still low, and with hresetn asserted just before rst_n rises so that it ends after the
+    // core-in-reset flag has cleared. The first access is sampled at the first hclk edge after hresetn rises.
     $display("resets: both resets together");
-    for (int n = 0; n < 4; n++) begin
+    for (int n = 0; n < 6; n++) begin
+      string       what;
+      real         core_length;
+      real         bus_delay;
+      real         bus_length;
+      bit          write;
+      logic [31:0] value;
+      logic [31:0] wanted;
+      what = $sformatf("resets both (%0d)", n);
+      write = n % 2;
+      value = 32'h0000_02a0 + n;
+      if (n == 0) begin
+        core_length = core_reset_min();
+        bus_delay = 0.0;
+        bus_length = 80.0;
+      end else if (n < 4) begin
+        core_length = core_reset_min() + (rand32() % 40);
+        bus_delay = rand32() % 30;
+        bus_length = 80.0 + (rand32() % 20);
+      end else begin
+        core_length = core_reset_min() + (rand32() % 40);
+        bus_delay = core_length - 1.0;
+        bus_length = 100.0 + (rand32() % 20);
+      end
       set_distinct_registers();
       traffic_on = 1;
       fork
         traffic();
         begin
           wait_cycles(rand_range(80, 300));
-          #(clk_period * 0.37);
+          if (n == 0) begin
+            @(posedge hclk);
+            #(HRESET_RELEASE);
+          end else
+            #(clk_period * 0.37);
           fork
-            core_reset_for(core_reset_min() + (rand32() % 40));
+            core_reset_for(core_length);
             begin
-              #(rand32() % 30);
-              ahb_reset_for(80.0 + (rand32() % 20));
+              #(bus_delay);
+              ahb_reset_for(bus_length);
+              if (write)
+                access_after_bus_reset(1'b1, REG_REGION_INDEX, value, 1, what, rdata);
+              else begin
+                void'(reg_model(REG_LOOP, wanted));
+                access_after_bus_reset(1'b0, REG_LOOP, '0, 1, what, rdata);
+                check(rdata === wanted, $sformatf("%s: LOOP reads %08h, expected %08h", what, rdata, wanted));
+              end
             end
           join
           traffic_on = 0;
         end
       join
-      @(posedge hclk);
-      @(posedge hclk);
-      access_after_core_reset("resets both");
-      expect_all_registers("resets registers after both resets");
-      final_checks("resets both");
+      if (write)
+        read_back(REG_REGION_INDEX, value, what);
+      expect_all_registers($sformatf("resets registers after both resets (%0d)", n));
+      final_checks(what);
     end
 
-    // An access in the slave's own reset synchronizer window, reported only
-    @(posedge hclk);
-    #3;
-    ahb_reset_for(80.0);
-    ahb.access(1'b1, REG_WEIGHTS, 32'h0000_0909, 3'd2, 1'b1, rdata, error, aborted);
-    reg_read(REG_WEIGHTS, rdata);
-    outcome = (rdata === 32'h0000_0909) ? "takes effect" : "is lost";
-    response = error ? "ERROR" : "OKAY";
-    $display("note: a write whose address phase is sampled at the first hclk edge after hresetn rises %s (%s)",
-             outcome, response);
-    reg_effect(REG_WEIGHTS, rdata);
     reg_write(REG_WEIGHTS, 32'h0000_0302);
     final_checks("resets");
   endtask

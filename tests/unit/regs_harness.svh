@@ -4,6 +4,9 @@
     localparam real HCLK_HALF = 10.0;
     localparam int  TIMEOUT   = 200;
 
+    // hresetn rises this long after an hclk rising edge (clock to output of the SoC's reset flop)
+    localparam real HRST_RELEASE = 0.5;
+
     // Register offsets
     localparam bit [11:0] A_CTRL         = 12'h000;
     localparam bit [11:0] A_LOOP         = 12'h004;
@@ -37,19 +40,17 @@
 
     initial forever #(HCLK_HALF) hclk = ~hclk;
 
-    // Resets as the top builds them
+    // Resets as the top builds them: rst_n through the core's reset synchronizer, hresetn straight from the
+    // port (AHB-Lite asserts it asynchronously and releases it synchronously to hclk)
     reg  rst_n_pin   = 1'b1;
     reg  hresetn_pin = 1'b1;
     reg  scan_en     = 1'b0;
     reg  scan_mode   = 1'b0;
     wire rst_sync_n;
-    wire hrst_sync_n;
+    wire hrst_n = hresetn_pin;
 
     wve_reset_sync u_clk_rst (
         .clk (clk), .rst_n_in (rst_n_pin), .scan_mode (scan_mode), .rst_n_out (rst_sync_n)
-    );
-    wve_reset_sync u_hclk_rst (
-        .clk (hclk), .rst_n_in (hresetn_pin), .scan_mode (scan_mode), .rst_n_out (hrst_sync_n)
     );
 
     // AHB master side
@@ -63,6 +64,13 @@
     wire        s_hreadyout;
     wire        s_hresp;
     wire        irq;
+
+    // Bus: the master talks to the register block slave (u_ahb) or, with use_top = 1, to the whole top
+    // (u_top, only in benches that define REGS_TOP), whose hresetn wiring is then the one of rtl/wve.v
+    bit         use_top = 1'b0;
+    wire [31:0] u_hrdata;
+    wire        u_hreadyout;
+    wire        u_hresp;
 
     // Core-side stimulus
     reg         eq_valid     = 1'b0;
@@ -91,12 +99,12 @@
     wire [7:0]  lookup_set_start, lookup_reset_start;
 
     wve_ahb u_ahb (
-        .hclk (hclk), .hrst_n (hrst_sync_n), .rst_n (rst_n_pin),
+        .hclk (hclk), .hrst_n (hrst_n), .rst_n (rst_n_pin),
         .scan_en (scan_en), .scan_mode (scan_mode),
-        .ahb_hsel (m_hsel), .ahb_haddr (m_haddr), .ahb_htrans (m_htrans),
+        .ahb_hsel (m_hsel & ~use_top), .ahb_haddr (m_haddr), .ahb_htrans (m_htrans),
         .ahb_hwrite (m_hwrite), .ahb_hsize (m_hsize), .ahb_hwdata (m_hwdata),
-        .ahb_hready (s_hreadyout), .ahb_hrdata (s_hrdata),
-        .ahb_hreadyout (s_hreadyout), .ahb_hresp (s_hresp), .irq (irq),
+        .ahb_hready (s_hreadyout), .ahb_hrdata (u_hrdata),
+        .ahb_hreadyout (u_hreadyout), .ahb_hresp (u_hresp), .irq (irq),
         .req (req), .req_write (req_write), .req_addr (req_addr), .req_wdata (req_wdata),
         .ack (ack), .ack_rdata (ack_rdata), .irq_level (irq_level)
     );
@@ -136,6 +144,40 @@
         .reg_valid (region_valid), .reg_write (region_write), .reg_index (region_index),
         .reg_wdata (region_wdata), .reg_done (region_done), .reg_rdata (region_rdata)
     );
+
+`ifdef REGS_TOP
+    // The whole top with idle bridge and array ports, for the hresetn wiring of rtl/wve.v
+    wire [31:0] t_hrdata;
+    wire        t_hreadyout;
+    wire        t_hresp;
+    wire        t_irq;
+
+    wve #(.NUM_LANES (2)) u_top (
+        .clk (clk), .rst_n (rst_n_pin), .hclk (hclk), .hresetn (hresetn_pin),
+        .br_wr_valid (1'b0), .br_wr_ready (), .br_wr_last (1'b0), .br_wr_addr (16'd0),
+        .br_wr_data (256'd0),
+        .br_rd_valid (1'b0), .br_rd_ready (), .br_rd_addr (16'd0), .br_rsp_valid (),
+        .br_rsp_last (), .br_rsp_data (),
+        .arr_cmd_valid (), .arr_cmd (), .arr_bank (), .arr_row (), .arr_beat (),
+        .arr_set_amp (), .arr_reset_amp (), .arr_cancel (), .arr_cancel_bank (),
+        .arr_bank_busy (16'd0), .arr_rvalid (1'b0),
+        .arr_wdata (), .arr_wen (), .arr_rdata (264'd0),
+        .ahb_hsel (m_hsel & use_top), .ahb_haddr (m_haddr), .ahb_htrans (m_htrans),
+        .ahb_hwrite (m_hwrite), .ahb_hsize (m_hsize), .ahb_hwdata (m_hwdata),
+        .ahb_hready (s_hreadyout), .ahb_hrdata (t_hrdata),
+        .ahb_hreadyout (t_hreadyout), .ahb_hresp (t_hresp),
+        .irq (t_irq),
+        .scan_en (scan_en), .scan_mode (scan_mode), .scan_in (32'd0), .scan_out ()
+    );
+
+    assign s_hrdata    = use_top ? t_hrdata : u_hrdata;
+    assign s_hreadyout = use_top ? t_hreadyout : u_hreadyout;
+    assign s_hresp     = use_top ? t_hresp : u_hresp;
+`else
+    assign s_hrdata    = u_hrdata;
+    assign s_hreadyout = u_hreadyout;
+    assign s_hresp     = u_hresp;
+`endif
 
     // Check bookkeeping
     int  checks = 0;
@@ -239,7 +281,7 @@
                 #1;
             end
             first = 0;
-            if (!hrst_sync_n) begin
+            if (!hrst_n) begin
                 if (ap >= 0) xq[ap].aborted = 1;
                 if (dp >= 0) xq[dp].aborted = 1;
                 for (int i = nxt; i < xq.size(); i++) xq[i].aborted = 1;
@@ -314,7 +356,7 @@
     bit mon_err1 = 0;
 
     always @(posedge hclk) begin
-        if (!hrst_sync_n) begin
+        if (!hrst_n) begin
             mon_err1 <= 1'b0;
         end else begin
             if (mon_err1)
@@ -325,11 +367,18 @@
         end
     end
 
-    // Output held idle in hclk reset
+    // Output held idle in hclk reset; sampled just after the falling edge, since hresetn resets the slave's
+    // flops directly and may fall at that very edge
     always @(negedge hclk) begin
-        if (!hrst_sync_n)
-            check(s_hreadyout === 1'b1 && s_hresp === 1'b0 && req === 1'b0 && irq === 1'b0,
+        #0.1;
+        if (!hrst_n)
+            check(u_hreadyout === 1'b1 && u_hresp === 1'b0 && req === 1'b0 && irq === 1'b0,
                   "slave idle in hclk reset");
+`ifdef REGS_TOP
+        if (!hresetn_pin)
+            check(t_hreadyout === 1'b1 && t_hresp === 1'b0 && u_top.u_ahb.req === 1'b0 && t_irq === 1'b0,
+                  "top slave idle in hclk reset");
+`endif
     end
 
     // Four-phase rules
@@ -337,7 +386,7 @@
     bit [42:0] mon_hold;
 
     always @(posedge hclk) begin
-        if (hrst_sync_n) begin
+        if (hrst_n) begin
             if (req && !mon_req_q)
                 check(!u_ahb.ack_sync, "req rises only while the synchronized ack is low");
             if (req && mon_req_q)
@@ -448,6 +497,13 @@
         repeat (n) @(posedge hclk);
     endtask
 
+    // hresetn is released synchronously to hclk, as AHB-Lite requires: just after a rising edge
+    task automatic release_hresetn();
+        @(posedge hclk);
+        #(HRST_RELEASE);
+        hresetn_pin = 1'b1;
+    endtask
+
     // Start the resets high so that their first fall is an edge
     task automatic power_on();
         rst_n_pin   = 1'b1;
@@ -458,8 +514,8 @@
         #200;
         rst_n_pin   = 1'b1;
         #37;
-        hresetn_pin = 1'b1;
-        wait (hrst_sync_n && rst_sync_n);
+        release_hresetn();
+        wait (hrst_n && rst_sync_n);
         wait_hclk(4);
         for (int i = 0; i < 1024; i++) begin
             rt_known[i] = 0;

@@ -3,6 +3,8 @@
 
 module regs_reset_tb;
 
+// This bench also drives the whole top, for its hresetn wiring
+`define REGS_TOP
 `include "regs_harness.svh"
 
     localparam real RST_MIN  = 16 * 2 * CLK_HALF;
@@ -82,10 +84,90 @@ module regs_reset_tb;
         rst_n_pin = 1'b1;
     endtask
 
+    // Asserted at any time, released just after an hclk rising edge (AHB-Lite)
     task automatic pulse_hresetn();
         hresetn_pin = 1'b0;
         #(HRST_MIN);
-        hresetn_pin = 1'b1;
+        release_hresetn();
+    endtask
+
+    // Count the hclk edges after hresetn rises until the master's first address phase is sampled
+    bit watch_ap = 0;
+    int ap_edges = 0;
+    int first_ap_edge = -1;
+
+    always @(posedge hclk) begin
+        if (watch_ap) begin
+            ap_edges++;
+            if (m_hsel && m_htrans[1] && s_hreadyout) begin
+                first_ap_edge = ap_edges;
+                watch_ap      = 0;
+            end
+        end
+    end
+
+    // Design review C7: a read and a write whose address phase is sampled at the given hclk edge after hresetn
+    // rises (1 = the first edge) are taken and answered: OKAY, the read returns the register, the write takes
+    // effect. top = 1 runs it through the whole top (rtl/wve.v), top = 0 through the slave alone.
+    task automatic early_access(input bit top, input int edge_no, input bit write_first);
+        bit [31:0] v0, v1, got;
+        string     where;
+
+        where = top ? "top" : "slave";
+        if (write_first) where = {where, ": write"};
+        else             where = {where, ": read"};
+        where = $sformatf("%s at hclk edge %0d after hresetn", where, edge_no);
+        use_top = top;
+        v0 = {16'd0, 16'($urandom_range(1, 16'hFFFE))};
+        v1 = v0 ^ {16'd0, 16'($urandom_range(1, 16'hFFFF))};
+
+        // A known value, read back before the reset
+        ahb_write(A_AMP_STEP, v0);
+        ahb_expect(A_AMP_STEP, v0, {where, ", AMP_STEP before hresetn"});
+
+        // hresetn asserted inside a cycle, released just after a rising edge
+        @(posedge hclk);
+        #(real'($urandom_range(1, 18)));
+        hresetn_pin = 1'b0;
+        #(HRST_MIN);
+        release_hresetn();
+        ap_edges      = 0;
+        first_ap_edge = -1;
+        watch_ap      = 1;
+        if (edge_no > 1) begin
+            repeat (edge_no - 1) @(posedge hclk);
+            #1;
+        end
+
+        // The two transfers back to back, the first one's address phase driven at once
+        xq.delete();
+        if (write_first) begin
+            xq.push_back(mk(1, A_AMP_STEP, v1));
+            xq.push_back(mk(0, A_AMP_STEP, 0));
+        end else begin
+            xq.push_back(mk(0, A_AMP_STEP, 0));
+            xq.push_back(mk(1, A_AMP_STEP, v1));
+        end
+        ahb_run(1);
+        check(first_ap_edge == edge_no,
+              $sformatf("%s: address phase sampled at edge %0d", where, first_ap_edge));
+        foreach (xq[k])
+            check(xq[k].done && !xq[k].resp,
+                  $sformatf("%s: transfer %0d (write %0d) done %0d with response %0d, expected OKAY", where, k,
+                            xq[k].write, xq[k].done, xq[k].resp));
+        if (write_first)
+            check_eq(xq[1].rdata, v1, {where, ", read right after the write"});
+        else
+            check_eq(xq[0].rdata, v0, {where, ", read data"});
+        ahb_read(A_AMP_STEP, got);
+        check_eq(got, v1, {where, ", AMP_STEP written by the transfer"});
+
+        // Leave the slave's register block as the model has it
+        if (!top) begin
+            ahb_write(A_AMP_STEP, cfg[3]);
+            ahb_expect(A_AMP_STEP, cfg[3], {where, ", AMP_STEP restored"});
+        end
+        use_top = 1'b0;
     endtask
 
     // Reset injection beside a transfer
@@ -229,7 +311,7 @@ module regs_reset_tb;
                     check(xq[0].done || xq[0].aborted, "transfer ends or is cut by hresetn");
 
                     // First access in the first cycle after the hclk reset ends
-                    wait (hrst_sync_n);
+                    wait (hrst_n);
                     xq.delete();
                     xq.push_back(mk(0, A_LOOP, 0));
                     ahb_run(1);
@@ -259,6 +341,15 @@ module regs_reset_tb;
             end
         end
 
+        // Transfers in the first and second hclk cycles after hresetn (design review C7)
+        $display("[%0t] transfers at the first and second hclk edges after hresetn", $time);
+        for (int top = 1; top >= 0; top--)
+            for (int e = 1; e <= 2; e++)
+                for (int wf = 0; wf < 2; wf++)
+                    for (int rep = 0; rep < 3; rep++)
+                        early_access(top[0], e, wf[0]);
+        cfg_check("after the early transfers");
+
         // irq after hresetn follows the level again
         $display("[%0t] irq across hresetn", $time);
         ahb_write(A_CTRL, 32'h3);
@@ -270,7 +361,7 @@ module regs_reset_tb;
         wait_hclk(6);
         check(irq, "irq high before hresetn");
         pulse_hresetn();
-        wait (hrst_sync_n);
+        wait (hrst_n);
         wait_hclk(3);
         @(negedge hclk);
         check(irq, "irq high again 3 cycles after hresetn");
