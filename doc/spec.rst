@@ -732,10 +732,13 @@ crossings are these:
   asynchronous set is the raw rst_n
 * the irq level into hclk, through a two-flop synchronizer
 
-Each domain has an active-low reset, asserted asynchronously and released
-through a two-flop reset synchronizer in that domain. With
-scan_mode = 1 the synchronizers are bypassed and the raw pin resets the
-flops. Both clocks must run during either reset.
+Each domain has an active-low reset, asserted asynchronously. rst_n is
+released through a two-flop reset synchronizer in the clk domain, which
+scan_mode = 1 bypasses. hresetn is released synchronously to hclk, as
+AHB-Lite requires of the bus reset, so it resets the slave's registers
+directly and its release is timed like an input with the AHB-Lite budget.
+The slave therefore takes a transfer at the first hclk edge after hresetn
+rises. Both clocks must run during either reset.
 
 .. list-table::
    :header-rows: 1
@@ -762,8 +765,9 @@ flops. Both clocks must run during either reset.
        ignored, and the slave raises a new request only once the
        synchronized acknowledge reads low. No register changes except by
        that access. The length lets the clk side see the request fall and
-       drop its acknowledge before the acknowledge synchronizer leaves
-       reset.
+       drop its acknowledge, about 28 ns after the request falls, before
+       the acknowledge synchronizer samples it again at the first edge
+       after release.
 
 Scan
 ~~~~
@@ -893,29 +897,46 @@ cell area the die is 3.906 mm x 1.575 mm (6.15 mm2). The measured die is
 Clock tree
 ~~~~~~~~~~
 
-The clk tree is a trunk from the east pin along the long axis with balanced
-branches, and the macros' clk0 pins are balanced with the flops they face.
-At about 1 ns per mm, a trunk of 3.9 to 4.3 mm reaches the west end with
-about 3.5 to 4 ns of insertion delay.
+The plan is a clk trunk from the east pin along the long axis with balanced
+branches, with the macros' clk0 pins balanced with the flops they face. The
+layout uses the tree builder's own tree for now. A designed trunk was built
+and routed globally (run record, Designed clock tree trial), but the tree
+builder does not balance the flops behind the 471 clock gates against the
+flops on the taps, and the trial ended at 6.06 ns mean latency with 2.80 ns
+of spread, against 4.39 ns and 0.37 ns for the builder's tree. The designed
+trunk stays open until the gated branches can be balanced.
 
-That delay breaks the bridge outputs at the west end. An output must reach
-its pin 9.259 - 4.2 - 0.3 = 4.759 ns after the clock edge at the clk port.
-The pin register's clock-to-output at the pin load is 1.04 ns (the same
-table at 0.0424 pF, the next point above the 20 fF port load), and the 5%
-derate applies to insertion and register together, so the insertion may be
-at most 4.759 / 1.05 - 1.04 = 3.49 ns before any wire. The bridge port
-registers therefore take an early branch from the trunk with an insertion of
-at most about 3.3 ns. The same arithmetic with the array's 3.7 ns budget
-gives at most 3.97 ns, so the array output registers need a limit of about
-3.8 ns.
+Every port budget counts from the mean clock arrival at the registers (the
+constraints take it from the built tree at each corner), so the insertion
+delay itself costs the ports nothing. What costs them is a port register
+that is clocked earlier (inputs) or later (outputs) than that mean. The
+sign-off bar is 300 ps, or 500 ps with macros on the path, and the stock
+tree keeps the port registers within 0.17 ns of the mean. The bridge port
+registers lie up to 2.7 mm from their pins at the north-west corner, so
+their paths are closed by the routed repair (Routed repair), which rebuffers
+them on extracted parasitics.
 
-The early branch leaves the bridge registers up to about 0.7 ns ahead of the
-core flops next to them. Stages from the core into a bridge output register
-lose that skew from their budget, and stages from a bridge input register
-into the core need hold repair for it. All input ports have a minimum delay
-of 0 ns, so each input pin register needs a pin-to-D delay above its clock
-insertion at the fast corner. The hold cells that this takes were
-not counted in the first routed run.
+SRAM input pins
+~~~~~~~~~~~~~~~
+
+The SRAM input pins lie on met4 along the macro sides, up to 480 um down a
+data channel from the line-buffer registers at its mouth. A long met4 run
+into such a pin breaks the side-area antenna rule as the sign-off counts it,
+because the pin's net reaches the driver's diffusion only through met4. The
+router's own check credits that diffusion and misses it. Every SRAM input
+that lies more than 40 um from its driver is therefore driven by a buffer
+placed beside the pin, with both the buffer and its net kept from repair.
+The layout of this revision has 375 such pins.
+
+Routed repair
+~~~~~~~~~~~~~
+
+After detailed routing, timing, slew and hold are repaired once more on
+parasitics extracted from the routes, and the changed nets are routed again.
+The repair aims at 0.25 ns of setup slack, because the sign-off extraction
+read the worst paths about 0.2 ns slower than the flow's own final report,
+and at 40% under the slew limit, because the sign-off read up to 5% more
+slew than the repair on port nets and on nets with antenna load gates.
 
 Spare cells
 ~~~~~~~~~~~

@@ -81,6 +81,10 @@ export FASTROUTE_TCL         = $(FLOW_DIR)/routing_layers.tcl
 export PRE_GLOBAL_ROUTE_TCL  = $(FLOW_DIR)/global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/antennas.tcl
 
+# Routed repair on parasitics extracted with the kit's slow-corner rules, in the router's own command
+export POST_DETAIL_ROUTE_TCL = $(ROOT_DIR)/tools/route_repair.tcl
+export ROUTE_REPAIR_RC_RULES = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
+
 # Finish: metal fill
 export USE_FILL = 1
 

@@ -27,9 +27,23 @@ def load_metrics(folder, name):
         return json.load(handle)
 
 
+def read_repaired(path):
+    values = {}
+    with open(path) as handle:
+        for line in handle:
+            words = line.split()
+            if len(words) == 4 and words[:2] == ["worst", "slack"] and words[2] in ("max", "min"):
+                values[words[2]] = float(words[3])
+    if set(values) != {"max", "min"}:
+        return None
+    metrics = {"route__timing__setup__ws": values["max"], "route__timing__hold__ws": values["min"]}
+    return ("5_route_repaired.rpt", "route", metrics)
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--logs", required=True, help="folder of the flow's stage metrics (*.json)")
+    parser.add_argument("--reports", help="folder of the flow's reports, for the routed repair's slack")
     parser.add_argument("--pending", default="signoff/pending")
     args = parser.parse_args()
 
@@ -61,16 +75,27 @@ def main():
     else:
         judge("route_antenna", route[antenna_key] == 0, f"antenna nets {route[antenna_key]}")
 
-    # Take slack from the latest stage that timed the design
+    # Take slack from the latest stage that timed the design: the final report, the routed repair, then
+    # global routing
     timing = None
-    for name, prefix in (("6_report.json", "finish"), ("5_1_grt.json", "globalroute")):
-        metrics = load_metrics(args.logs, name)
-        if metrics and f"{prefix}__timing__setup__ws" in metrics:
-            timing = (name, prefix, metrics)
-            break
+    judged_timing = False
+    metrics = load_metrics(args.logs, "6_report.json")
+    if metrics and "finish__timing__setup__ws" in metrics:
+        timing = ("6_report.json", "finish", metrics)
+    elif args.reports and os.path.exists(os.path.join(args.reports, "5_route_repaired.rpt")):
+        timing = read_repaired(os.path.join(args.reports, "5_route_repaired.rpt"))
+        if timing is None:
+            judge("flow_setup", False, "5_route_repaired.rpt has no worst slack lines")
+            judge("flow_hold", False, "5_route_repaired.rpt has no worst slack lines")
+            judged_timing = True
+    else:
+        metrics = load_metrics(args.logs, "5_1_grt.json")
+        if metrics and "globalroute__timing__setup__ws" in metrics:
+            timing = ("5_1_grt.json", "globalroute", metrics)
     if timing is None:
-        judge("flow_setup", False, "no stage metrics with setup slack")
-        judge("flow_hold", False, "no stage metrics with hold slack")
+        if not judged_timing:
+            judge("flow_setup", False, "no stage metrics with setup slack")
+            judge("flow_hold", False, "no stage metrics with hold slack")
     else:
         name, prefix, metrics = timing
         setup = metrics[f"{prefix}__timing__setup__ws"]
