@@ -9,7 +9,7 @@ include tools/flow_laypnr.mk
 SIGNOFF_CONFIG = signoff/wve.toml
 SIGNOFF_OUT = build/signoff
 
-.PHONY: all lint unit views synth synth-hier synth-timing eqcheck eqcheck-fault bench mutants early check-flow check-flow-bad check-model ci signoff eqcheck-routed scan-flush scan-flush-bad four-state four-state-bad bench-inject
+.PHONY: all lint unit views synth synth-hier synth-timing eqcheck eqcheck-fault bench mutants early check-flow check-flow-bad check-model ci signoff eqcheck-routed scan-flush scan-flush-bad four-state four-state-bad bench-inject clock-report clock-report-bad
 
 all: synth
 
@@ -65,10 +65,11 @@ early: flow-place
 
 # Routed flow against the open items
 check-flow:
-	python3 scripts/check_flow.py --logs $(FLOW_WORK)/logs/sky130hd/wve/base
+	python3 scripts/check_flow.py --logs $(FLOW_WORK)/logs/sky130hd/wve/base --reports $(FLOW_WORK)/reports/sky130hd/wve/base
 
 check-flow-bad:
 	! python3 scripts/check_flow.py --logs tests/cases/flow_bad
+	! python3 scripts/check_flow.py --logs tests/cases/flow_bad_repair --reports tests/cases/flow_bad_repair
 
 # Reference model self-test and vector freshness
 check-model:
@@ -80,8 +81,8 @@ check-model:
 ci:
 	@echo "ci: reference model"
 	$(MAKE) check-model
-	@echo "ci: lock, design, testbench and mutants"
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/ci-bench
+	@echo "ci: lock, design, testbench, coverage and mutants"
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/ci-bench
 	@echo "ci: four-state reset simulation and bench bad cases"
 	$(MAKE) four-state
 	$(MAKE) four-state-bad
@@ -99,6 +100,9 @@ ci:
 	@echo "ci: routed flow"
 	$(MAKE) check-flow
 	$(MAKE) check-flow-bad
+	@echo "ci: late changes against the spares"
+	$(MAKE) late-change-reach
+	$(MAKE) late-change-reach-bad
 	@echo "ci: routed netlist against the RTL"
 	$(MAKE) eqcheck-routed
 	@echo "ci: scan shift through every chain"
@@ -129,6 +133,36 @@ four-state-bad:
 bench-inject:
 	tools/bench_case.sh tests/cases/bench_inject_error.args fail
 
+# Clock tree report on the final layout, with the sign-off run's extracted parasitics
+CLOCK_REPORT_DIR = build/clock_report
+CLOCK_SPEF_DIR ?= $(SIGNOFF_OUT)/full/parasitics
+CLOCK_CORNERS = ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+
+clock-report:
+	mkdir -p $(CLOCK_REPORT_DIR)
+	rm -f $(CLOCK_REPORT_DIR)/clock_report.txt
+	@set -o pipefail; status=0; for mode in func shift; do for corner in $(CLOCK_CORNERS); do \
+	  CLOCK_MODE=$$mode CLOCK_CORNER=$$corner CLOCK_SDC=constraints/wve_$$mode.sdc CLOCK_SPEF_DIR=$(CLOCK_SPEF_DIR) \
+	    CLOCK_TABLE=$(CLOCK_REPORT_DIR)/clock_report.txt $(CLOCK_REPORT_CMD) 2>&1 | tee $(CLOCK_REPORT_DIR)/$$mode.$$corner.log || status=1; \
+	done; done; cat $(CLOCK_REPORT_DIR)/clock_report.txt; exit $$status
+
+# The tightened clock-path slew limit and a missing parasitics file must each make the report fail
+clock-report-bad:
+	@mkdir -p $(CLOCK_REPORT_DIR); status=0; \
+	for case in tests/cases/clock_report_bad_*.tcl; do \
+	  item=$$(sed -n 's/^set expected_failure "\(.*\)"$$/\1/p' $$case); log=$(CLOCK_REPORT_DIR)/$$(basename $$case .tcl).log; \
+	  CLOCK_MODE=func CLOCK_CORNER=tt_025C_1v80 CLOCK_SDC=constraints/wve_func.sdc CLOCK_SPEF_DIR=$(CLOCK_SPEF_DIR) \
+	    CLOCK_TABLE=$(CLOCK_REPORT_DIR)/bad_cases.txt CLOCK_EDIT=$$case $(CLOCK_REPORT_CMD) > $$log 2>&1; code=$$?; \
+	  if [ $$code -ne 0 ] && grep -q "^FAIL $$item:" $$log; then echo "$$case: fails on $$item, as it must"; \
+	  else echo "$$case: exit $$code, no FAIL on $$item"; status=1; fi; \
+	done; \
+	log=$(CLOCK_REPORT_DIR)/bad_no_parasitics.log; \
+	CLOCK_MODE=func CLOCK_CORNER=tt_025C_1v80 CLOCK_SDC=constraints/wve_func.sdc CLOCK_SPEF_DIR=$(CLOCK_REPORT_DIR)/no_parasitics \
+	  CLOCK_TABLE=$(CLOCK_REPORT_DIR)/bad_cases.txt $(CLOCK_REPORT_CMD) > $$log 2>&1; code=$$?; \
+	if [ $$code -ne 0 ] && grep -q "^FAIL parasitics: .*tt_025C_1v80.spef is missing" $$log; then \
+	  echo "missing parasitics: fails, as it must"; else echo "missing parasitics: exit $$code, no FAIL"; status=1; fi; \
+	exit $$status
+
 # Whole sign-off from a clean build, with the project's own scripts; outside CI
 signoff:
 	$(MAKE) synth
@@ -139,4 +173,10 @@ signoff:
 	$(MAKE) check-floorplan || status=1; \
 	$(MAKE) check-flow || status=1; \
 	$(MAKE) scan-flush || status=1; \
+	$(MAKE) spare-map || status=1; \
+	$(MAKE) spare-map-bad || status=1; \
+	$(MAKE) late-change-reach || status=1; \
+	$(MAKE) clock-report || status=1; \
+	$(MAKE) clock-report-bad || status=1; \
+	$(MAKE) handoff || status=1; \
 	exit $$status
