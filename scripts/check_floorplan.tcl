@@ -476,6 +476,21 @@ proc synchronized_reset {net} {
   }
   return 0
 }
+proc port_reset {net port} {
+  while {$net ne "NULL"} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getName] eq $port} {
+        return 1
+      }
+    }
+    set driver [driver_of $net]
+    if {$driver eq "" || ![is_buffer [$driver getInst]]} {
+      return 0
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return 0
+}
 set sets [dict create]
 foreach inst [$block getInsts] {
   if {[regexp {^spare_(\d+)_([a-z0-9]+)} [$inst getName] -> index kind]} {
@@ -502,8 +517,8 @@ foreach index [dict keys $sets] {
     if {$kind eq "sdfrtp"} {
       set domain [clock_domain $inst]
       set reset_net [[$inst findITerm RESET_B] getNet]
-      if {$domain ni {clk hclk} || ![synchronized_reset $reset_net]
-          || ($domain eq "hclk" && [lindex $xs end] < $core_x0 + 0.75 * $core_width)} {
+      if {$domain ni {clk hclk} || ($domain eq "clk" && ![synchronized_reset $reset_net])
+          || ($domain eq "hclk" && (![port_reset $reset_net hresetn] || [lindex $xs end] < $core_x0 + 0.75 * $core_width))} {
         lappend bad_flops [$inst getName]
       }
     } else {
@@ -535,7 +550,7 @@ foreach index [dict keys $sets] {
 }
 report [expr {[dict size $sets] > 0 && ![llength $incomplete]}] "spare sets" "[dict size $sets] sets; incomplete: [lrange $incomplete 0 5]"
 report [expr {![llength $loose_inputs]}] "spare inputs" "gate inputs tied low, diodes unconnected; wrong: [lrange [lsort -unique $loose_inputs] 0 5]"
-report [expr {![llength $bad_flops]}] "spare flops" "clocked from clk, or hclk in the east, reset from the synchronized reset; wrong: [lrange $bad_flops 0 5]"
+report [expr {![llength $bad_flops]}] "spare flops" "clocked from clk with the synchronized rst_n, or from hclk in the east with hresetn; wrong: [lrange $bad_flops 0 5]"
 if {$has_attributes} {
   report [expr {![llength $touchable]}] "spare dont_touch" "[llength $touchable] spare gates without dont_touch"
 } else {
