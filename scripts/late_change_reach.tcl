@@ -439,6 +439,68 @@ proc add_cut {net} {
 proc inverter_gates {inverted} {
   return [expr {[llength $inverted] ? [list [list inv $inverted]] : {}}]
 }
+
+# Walk forward from a net through buffers and logic gates. Every path must end at the D pin of one of
+# the given registers. A scan pin is allowed on the net itself only, where the cut keeps it on the old driver.
+proc forward_loads {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[buffer_kind $inst] != 0 && [output_of $inst] ne "" && [[output_of $inst] getNet] ne "NULL"} {
+      lappend pins {*}[forward_loads [[output_of $inst] getNet]]
+    } else {
+      lappend pins $iterm
+    }
+  }
+  return $pins
+}
+proc forward_cone {net ends} {
+  set strays {}
+  set gates [dict create]
+  set pending [list [list $net 0]]
+  while {[llength $pending]} {
+    set pending [lassign $pending item]
+    lassign $item current level
+    foreach iterm [forward_loads $current] {
+      set inst [$iterm getInst]
+      set pin [[$iterm getMTerm] getName]
+      if {[is_scan_pin $iterm]} {
+        if {$level > 0} {
+          lappend strays [plain [pin_name $iterm]]
+        }
+        continue
+      }
+      if {[dict exists $ends [$inst getName]] && $pin eq "D"} {
+        continue
+      }
+      if {[dict exists $gates [$inst getName]]} {
+        continue
+      }
+
+      # Follow every output of a logic gate, so that no output of a two-output cell goes unseen
+      set outputs [lmap output [$inst getITerms] { expr {[$output isOutputSignal] && [$output getNet] ne "NULL" ? $output : [continue]} }]
+      set logic [expr {[llength $outputs] > 0 && $level < 8}]
+      foreach output $outputs {
+        if {[function_of [[$inst getMaster] getName] [[$output getMTerm] getName]] eq ""} {
+          set logic 0
+        }
+      }
+      if {!$logic} {
+        lappend strays [plain [$inst getName]]
+        continue
+      }
+      dict set gates [$inst getName] 1
+      foreach output $outputs {
+        lappend pending [list [$output getNet] [expr {$level + 1}]]
+      }
+    }
+  }
+  return [list [lsort -unique $strays] [dict keys $gates]]
+}
+
 set parts {}
 
 # Find the word compares of Change A
@@ -510,37 +572,19 @@ foreach word $words {
     }
   }
 
-  # Every logic load of the net must end at those 66 register inputs
+  # Every path from the net must end at the D pins of those 66 registers
   set inputs [dict create]
   foreach {name partner} $checks {
     dict set inputs [[dict get $word_registers $name] getName] 1
   }
-  set strays {}
-  foreach load [logic_loads $inv_net 0] {
-    set inst [[lindex $load 0] getInst]
-    if {[dict exists $inputs [$inst getName]]} {
-      continue
-    }
-    set output [output_of $inst]
-    set outside 1
-    if {$output ne "" && [$output getNet] ne "NULL"} {
-      set outside 0
-      foreach end [logic_loads [$output getNet] 0] {
-        if {![dict exists $inputs [[[lindex $end 0] getInst] getName]]} {
-          set outside 1
-        }
-      }
-    }
-    if {$outside} {
-      lappend strays [plain [$inst getName]]
-    }
-  }
+  lassign [forward_cone $inv_net $inputs] strays gates
   if {[llength $wrong] || [llength $strays]} {
     report 0 "word $word" "f net [plain [$inv_net getName]] does not feed exactly the coded word:\
-      wrong [lrange $wrong 0 3], other loads [lrange $strays 0 3]"
+      wrong [join [lrange $wrong 0 3]], other loads [join [lrange $strays 0 3]]"
     continue
   }
-  lappend lines "  loads      [llength [logic_loads $inv_net 0]] logic pins, proven to give target5\[32:0\] and mask5\[32:0\] from f alone"
+  lappend lines "  loads      [llength [logic_loads $inv_net 0]] logic pins on [llength $gates] gates, every path ending at\
+    target5\[32:0\] and mask5\[32:0\], proven from f alone"
 
   # Cut at the source
   set variants [add_cut $inv_net]
@@ -848,40 +892,175 @@ foreach part_index [lsearch -all $parts *] {
   lappend order [list $part_index [dict size $near]]
 }
 
-# Allocate gate by gate, scarcest parts first, each spare once
-set used [dict create]
-foreach item [lsort -integer -index 1 $order] {
-  set part_index [lindex $item 0]
+# Gate lists of each part's recipes, fewest gates first, with the free spares in reach of each gate
+foreach part_index [lsearch -all $parts *] {
   set part [lindex $parts $part_index]
-  dict set part chosen {}
+  set options {}
   foreach recipe [lsort -command {apply {{first second} {
       expr {[llength [lindex $first 1]] - [llength [lindex $second 1]]}}}} [dict get $part recipes]] {
-    set chosen {}
-    set taken [dict create]
-    foreach gate [lindex $recipe 1] {
-      set pick ""
-      foreach candidate [gate_candidates $part $gate] {
-        if {![dict exists $used [lindex $candidate 0]] && ![dict exists $taken [lindex $candidate 0]]} {
-          set pick $candidate
+    lappend options [list [lindex $recipe 0] [lindex $recipe 1] [lmap gate [lindex $recipe 1] { gate_candidates $part $gate }]]
+  }
+  dict set part options $options
+  lset parts $part_index $part
+}
+
+# Place a gate on a free spare, moving placed gates to other spares in their reach where that frees one
+proc place_gate {gate_id} {
+  global owner placed candidates visited
+  foreach candidate [dict get $candidates $gate_id] {
+    set spare_index [lindex $candidate 0]
+    if {[dict exists $visited $spare_index]} {
+      continue
+    }
+    dict set visited $spare_index 1
+    if {![dict exists $owner $spare_index] || [place_gate [dict get $owner $spare_index]]} {
+      dict set owner $spare_index $gate_id
+      dict set placed $gate_id $candidate
+      return 1
+    }
+  }
+  return 0
+}
+
+# Take the parts in the given order, each with the first recipe whose gates all find a spare
+proc allocate {order} {
+  global parts owner placed candidates visited
+  set owner [dict create]
+  set placed [dict create]
+  set candidates [dict create]
+  set mapped [dict create]
+  foreach part_index $order {
+    set option_index 0
+    foreach option [dict get [lindex $parts $part_index] options] {
+      lassign $option name gates gate_candidates
+      set saved [list $owner $placed $candidates]
+      set fits 1
+      foreach gate_index [lsearch -all $gates *] {
+        set gate_id $part_index,$gate_index
+        dict set candidates $gate_id [lindex $gate_candidates $gate_index]
+        set visited [dict create]
+        if {![place_gate $gate_id]} {
+          set fits 0
           break
         }
       }
-      if {$pick eq ""} {
-        set chosen {}
+      if {$fits} {
+        dict set mapped $part_index $option_index
         break
       }
-      dict set taken [lindex $pick 0] 1
-      lappend chosen [concat $pick [list $gate]]
+      lassign $saved owner placed candidates
+      incr option_index
     }
-    if {[llength $chosen]} {
-      foreach pick $chosen {
-        dict set used [lindex $pick 0] [dict get $part name]
-      }
-      dict set part chosen $chosen
-      dict set part mapping [lindex $recipe 0]
+  }
+  return $mapped
+}
+
+# Start with the scarcest parts, then retry with the parts that did not fit taken first
+set order [lmap item [lsort -integer -index 1 $order] { lindex $item 0 }]
+set best ""
+set tried {}
+while {$order ni $tried} {
+  lappend tried $order
+  set mapped [allocate $order]
+  if {$best eq "" || [dict size $mapped] > [dict size [lindex $best 0]]} {
+    set best [list $mapped $placed]
+  }
+  set missing [lmap part_index $order { expr {[dict exists $mapped $part_index] ? [continue] : $part_index} }]
+  if {![llength $missing]} {
+    break
+  }
+  set order [concat $missing [lmap part_index $order { expr {$part_index in $missing ? [continue] : $part_index} }]]
+}
+puts "Spare allocation: [llength $tried] orders tried"
+lassign $best mapped placed
+
+# Move each gate to the nearest spare in its reach that is still free
+set owner [dict create]
+dict for {gate_id candidate} $placed {
+  dict set owner [lindex $candidate 0] $gate_id
+}
+dict for {gate_id candidate} $placed {
+  lassign [split $gate_id ,] part_index gate_index
+  lassign [lindex [dict get [lindex $parts $part_index] options] [dict get $mapped $part_index]] name gates gate_candidates
+  foreach nearer [lindex $gate_candidates $gate_index] {
+    if {[lindex $nearer 1] >= [lindex $candidate 1]} {
+      break
+    }
+    if {![dict exists $owner [lindex $nearer 0]]} {
+      dict unset owner [lindex $candidate 0]
+      dict set owner [lindex $nearer 0] $gate_id
+      dict set placed $gate_id $nearer
       break
     }
   }
+}
+foreach part_index [lsearch -all $parts *] {
+  set part [lindex $parts $part_index]
+  dict set part chosen {}
+  if {[dict exists $mapped $part_index]} {
+    lassign [lindex [dict get $part options] [dict get $mapped $part_index]] name gates
+    dict set part mapping $name
+    dict set part chosen [lmap gate_index [lsearch -all $gates *] {
+      concat [dict get $placed $part_index,$gate_index] [list [lindex $gates $gate_index]] }]
+  }
+  lset parts $part_index $part
+}
+
+# Nearest free spare of the gate's kind, however far, and the target that sets its distance
+proc nearest_spare {part gate} {
+  global spares
+  lassign $gate kind labels
+  if {![llength $labels]} {
+    set labels [dict get $part home]
+  }
+  set best [list 1e9 "" ""]
+  foreach spare $spares {
+    if {[lindex $spare 1] ne $kind} {
+      continue
+    }
+    set worst 0.0
+    set worst_label ""
+    foreach label $labels {
+      set span [tcl::mathfunc::min {*}[lmap pin [dict get $part targets $label] { distance [lindex $spare 3] [pin_xy $pin] }]]
+      if {$span > $worst} {
+        set worst $span
+        set worst_label $label
+      }
+    }
+    if {$worst < [lindex $best 0]} {
+      set best [list $worst [[lindex $spare 0] getName] $worst_label]
+    }
+  }
+  return $best
+}
+
+# Tell a miss of the layout from spares that the other parts take
+foreach part_index [lsearch -all $parts *] {
+  set part [lindex $parts $part_index]
+  if {[dict exists $mapped $part_index]} {
+    continue
+  }
+  set misses {}
+  if {[dict size [allocate [list $part_index]]]} {
+    lappend misses "  contention fits alone, but the other parts take spares that it needs"
+  } else {
+    foreach option [dict get $part options] {
+      lassign $option name gates gate_candidates
+      set blocked {}
+      foreach gate $gates found $gate_candidates {
+        if {![llength $found]} {
+          lassign [nearest_spare $part $gate] span spare label
+          lappend blocked [format "%s for %s, nearest %s at %.1f um from %s" [lindex $gate 0] \
+            [join [expr {[llength [lindex $gate 1]] ? [lindex $gate 1] : [dict get $part home]}] ", "] $spare $span $label]
+        }
+      }
+      if {![llength $blocked]} {
+        lappend blocked "too few free spares of one kind in reach of all its gates"
+      }
+      lappend misses "  miss       $name: [join $blocked {; }]"
+    }
+  }
+  dict set part misses $misses
   lset parts $part_index $part
 }
 
@@ -902,6 +1081,7 @@ foreach part $parts {
   puts [format "  %-10s %s" free $near_text]
   set chosen [dict get $part chosen]
   if {![llength $chosen]} {
+    puts [join [dict get $part misses] "\n"]
     report 0 $name "no gate mapping fits the free spares within $reach um: [join [lmap recipe [dict get $part recipes] { lindex $recipe 0 }] {; }]"
     lappend rows [list "[dict get $part change] $name" $near_text - - - no]
     continue
