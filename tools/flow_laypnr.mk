@@ -74,7 +74,8 @@ check-gds-bad:
 	else echo "tests/cases/gds_bad_no_fill.gds: fails on missing fill, as it must"; fi
 
 # Picture of the final layout, drawn by OpenROAD from the DEF, in 128 colours to keep the file small
-flow-picture: flow-final
+flow-picture:
+	test -f $(FLOW_FINAL)/wve.def || { echo "flow-picture: run flow-final first"; exit 1; }
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FLOW_FINAL)/wve.def PICTURE_PNG=$(FLOW_WORK)/layout_full.png PICTURE_WIDTH=800 \
 	  ADDITIONAL_LEFS="$(wildcard $(FLOW_VIEWS)/*.lef)" openroad -exit -no_splash flow/picture.tcl
 	convert $(FLOW_WORK)/layout_full.png -colors 128 PNG8:doc/layout.png
@@ -119,20 +120,24 @@ spare-map-bad:
 	done; exit $$status
 
 # Hand-off views: LEF, netlist and SDC once, and a Liberty model and SPEF for each corner, each corner in a
-# session of its own so that no corner's delays leak into another's model
+# session of its own so that no corner's delays leak into another's model, with the kit's maximum, nominal
+# and minimum extraction rules at the slow, typical and fast corners
 HANDOFF_DIR = $(CURDIR)/build/handoff
 HANDOFF_CORNERS = ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 HANDOFF_SRAM_LIBS = $(wildcard $(FLOW_VIEWS)/*.lib)
+HANDOFF_RC_DIR = $(PDK_ROOT)/sky130A/libs.tech/openlane
 
-handoff: flow-final
+handoff:
+	test -f $(FLOW_RESULTS)/6_final.odb && test -f $(FLOW_FINAL)/wve.gds || { echo "handoff: run flow-final first"; exit 1; }
 	mkdir -p $(HANDOFF_DIR)
 	grep -v set_driving_cell $(FLOW_SDC) > $(HANDOFF_DIR)/wve_func_views.sdc
 	cp $(FLOW_FINAL)/wve.gds $(HANDOFF_DIR)/wve.gds
 	first=1; for corner in $(HANDOFF_CORNERS); do \
+	  case $$corner in ss*) rc=max;; tt*) rc=nom;; *) rc=min;; esac; \
 	  HANDOFF_OUT=$(HANDOFF_DIR) HANDOFF_CORNER=$$corner HANDOFF_FIRST=$$first \
 	  HANDOFF_CELL_LIB=$(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__$$corner.lib \
 	  HANDOFF_MACRO_LIBS="$(HANDOFF_SRAM_LIBS)" HANDOFF_DB=$(FLOW_RESULTS)/6_final.odb \
-	  HANDOFF_SDC=$(HANDOFF_DIR)/wve_func_views.sdc HANDOFF_RC_RULES=$(FLOW_HOME)/platforms/sky130hd/rcx_patterns.rules \
+	  HANDOFF_SDC=$(HANDOFF_DIR)/wve_func_views.sdc HANDOFF_RC_RULES=$(HANDOFF_RC_DIR)/rules.openrcx.sky130A.$$rc.calibre \
 	  $(FLOW_OPENROAD) -threads 8 -exit -no_splash tools/handoff.tcl > $(HANDOFF_DIR)/$$corner.log 2>&1 \
 	    || { tail -20 $(HANDOFF_DIR)/$$corner.log; exit 1; }; \
 	  first=0; done
