@@ -173,6 +173,7 @@ signoff:
 	$(MAKE) check-floorplan || status=1; \
 	$(MAKE) check-flow || status=1; \
 	$(MAKE) scan-flush || status=1; \
+	$(MAKE) flow-picture || status=1; \
 	$(MAKE) spare-map || status=1; \
 	$(MAKE) spare-map-bad || status=1; \
 	$(MAKE) late-change-reach || status=1; \
