@@ -1986,6 +1986,138 @@ module wve_tb;
   endtask
 
   // --------------------------------------------------------------------------------------------------------------
+  // Entry reuse: a line released with forwarded reads still queued, a new line written at once, and the line
+  // rewritten into its own entry
+
+  // Wait for lines to be released at the array port
+  task automatic wait_released(input int addrs [$], input int timeout, input string what);
+    longint limit;
+    bit     all_done;
+    limit = cycle + timeout;
+    do begin
+      @(posedge clk);
+      all_done = 1;
+      foreach (addrs[i])
+        if (!line_released(addrs[i]))
+          all_done = 0;
+    end while (!all_done && cycle < limit);
+    check(all_done, $sformatf("%s: %0d lines released within %0d cycles", what, addrs.size(), timeout));
+  endtask
+
+  // Rewrite a line and check that it is accepted soon
+  task automatic reuse_rewrite(input int addr, input logic [511:0] data, input int pass_iter, input string what);
+    int unsigned accepted;
+    longint      limit;
+    accepted = bridge.writes_accepted;
+    bridge.push_write(addr, data, 0, pass_iter, 0);
+    limit = cycle + 200;
+    while (bridge.writes_accepted == accepted && cycle < limit)
+      @(posedge clk);
+    check(bridge.writes_accepted != accepted,
+          $sformatf("%s: rewrite of line %04h not accepted within 200 cycles, with no read or lane left on the line",
+                    what, addr));
+  endtask
+
+  // Wait for a line that needs no pulse to leave its entry, about 30 cycles after its pre-read
+  task automatic reuse_settle(input int addr, input longint after_edge);
+    longint pre_read;
+    wait_event(EV_READ, addr, after_edge, 400, pre_read);
+    while (cycle < pre_read + 45)
+      @(posedge clk);
+  endtask
+
+  // One entry: hits queued across the release of its line, then a line that needs no pulse, which must take
+  // another entry while the hits wait, and is then rewritten
+  task automatic reuse_round(input int addr, input int other, input string what);
+    longint pulse;
+    longint limit;
+    longint at;
+    bridge.push_write(addr, rand_line(), 0, 1, 0);
+    wait_event(EV_BEAT1, addr, cycle, 800, pulse);
+    if (pulse < 0)
+      return;
+
+    // Queue eight hits that span the release, which comes about 37 cycles after beat 1
+    for (int r = 0; r < 8; r++)
+      bridge.push_read(addr, pulse + 25 + r);
+    bridge.push_write(other, decode_line(get_cells(other)), 0, 1, pulse + 50);
+
+    // Let the hits drain and the other line leave
+    limit = cycle + 400;
+    while (bridge.reads_waiting() != 0 && cycle < limit)
+      @(posedge clk);
+    check(bridge.reads_waiting() == 0, $sformatf("%s: hits of line %04h answered", what, addr));
+    reuse_settle(other, pulse);
+
+    // Rewrite the other line, which left its lane at once
+    at = cycle;
+    reuse_rewrite(other, decode_line(get_cells(other)), 1, what);
+    reuse_settle(other, at);
+  endtask
+
+  // Walk the allocation through the entries of each group of eight. Each line under test takes the lowest free
+  // entry because the lines below it keep programming (ITER_PERIOD 150, never passing until told), and a lane
+  // above lane 0 because they hold the lower lanes. The other line of the seventh round takes the group's last
+  // entry and moves the allocation to the next group. The first line of a group takes a lane while the holders
+  // of the last group are still busy, so the walk ends with entry 0 again. A rewrite that the engine holds
+  // shows an entry left in its lane or with reads counted that are gone.
+  task automatic test_entry_reuse();
+    int     holders [$];
+    int     done [$];
+    int     addr;
+    int     other;
+    int     row;
+    longint at;
+    string  what;
+    $display("entries: reuse of each entry at release, with hits queued");
+    array.record = 1;
+    reg_write(REG_LOOP, 32'h000f_2096);
+    for (int g = 0; g <= 8; g++) begin
+      array.clear_events();
+      row = 40 + g;
+      for (int j = 0; j < ((g == 8) ? 1 : 7); j++) begin
+        addr = line_addr(j, row);
+        other = line_addr(8 + j, row);
+        what = $sformatf("entries reuse (line %0d of group %0d)", j, g);
+        reuse_round(addr, other, what);
+        if (j == 0 && g != 0) begin
+          // Check the entry against the old holder in lane 0, then retire the holders and hold lane 0 afresh
+          reuse_rewrite(addr, rand_line(), 1, what);
+          done = holders;
+          foreach (done[i])
+            line(done[i]).pass_iter = 1;
+          done.push_back(addr);
+          wait_released(done, 1000, what);
+          wait_cycles(20);
+
+          // Rewrite the retired lines, whose entries must be free
+          at = cycle;
+          foreach (holders[i])
+            reuse_rewrite(holders[i], decode_line(get_cells(holders[i])), 1, what);
+          reuse_settle(holders[holders.size() - 1], at);
+          holders.delete();
+          if (g != 8) begin
+            reuse_rewrite(addr, rand_line(), PASS_NEVER, what);
+            holders.push_back(addr);
+          end
+        end else if (j == 6) begin
+          // Rewrite the line into the next group and let it pass at once
+          reuse_rewrite(addr, rand_line(), 1, what);
+          done = {addr};
+          wait_released(done, 1000, what);
+          wait_cycles(20);
+        end else begin
+          reuse_rewrite(addr, rand_line(), PASS_NEVER, what);
+          holders.push_back(addr);
+        end
+      end
+    end
+    wait_idle(4000, "entries reuse");
+    reg_write(REG_LOOP, 32'h0008_202e);
+    array.record = 0;
+  endtask
+
+  // --------------------------------------------------------------------------------------------------------------
   // Entries: every entry in use, with bursts of hits, rewrites of held lines read during their fill, and reads at
   // release
 
@@ -2011,6 +2143,7 @@ module wve_tb;
     count = 96;
     quiet = 0;
     init_regions(0, 16);
+    test_entry_reuse();
     for (int i = 0; i < count; i++)
       pool.push_back(line_addr(i % 16, 4 + i / 16));
     writing = 1;
