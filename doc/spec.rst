@@ -1023,6 +1023,15 @@ at ten lanes). The count rule yields to the write goal, so ``NUM_LANES`` is
    * - NUM_LANES chosen
      - 8
 
+RTL freeze
+----------
+
+The RTL is frozen at commit 45848c2, which takes an AHB transfer at the
+first hclk edge after hresetn rises (design review, case C7). From that
+commit on, every RTL change needs a reason from a report, a review or a
+failing test, given in its commit message and in the run records, and the
+coverage run is part of CI.
+
 Measured figures
 ----------------
 

@@ -51,3 +51,40 @@ Each row is a run that decided something; its record is the file named.
      - 0 router, 0 DRC
      - die 6.30 mm2, 58.6%
      - signoff_full.rst
+   * - Bridge registers in a region north of the west column
+     - global route
+     - -5.49 placed
+     -
+     -
+     - 5,280 (364 edges short), failed
+     -
+     -
+     - bridge_registers_trial.rst
+   * - Bridge registers in the rows under their pins
+     - global route
+     - -0.30 placed
+     -
+     -
+     - about 9,800 (1,856 edges short), failed
+     -
+     -
+     - bridge_registers_trial.rst
+   * - Designed clk trunk with tap and gated trees
+     - global route
+     - clk spread 2.80 ns
+     -
+     - +0.05 (fast corner)
+     -
+     -
+     -
+     - clock_tree_trial.rst
+   * - SRAM pin buffers and routed repair on the kit's rules
+     - GDS, sign-off slack, electrical and antenna
+     - +0.279 (slow corner)
+     - 0
+     - +0.159 (fast corner)
+     - 1,173 (free tracks on every edge)
+     - 0 router, 0 antenna
+     -
+     - signoff_second.rst
+
