@@ -1067,20 +1067,27 @@ measured" have not been run.
      - 1.106 mm2, 53.6% sized and 56.4% placed (first placement run)
    * - Worst spare reach
      - at most 150 um
-     - 115.6 um, 262 sets, 3.25% of cell area (floorplan check, first
-       placement run)
-   * - Clock insertion at bridge and array port registers
-     - about 3.3 and 3.8 ns
-     - not measured per group; clock latency 4.49 ns, skew 0.42 ns, port
-       register skew 0.16 ns with the stock tree (first whole sign-off run)
+     - 122.4 um, 260 sets, 2.79% of cell area with the spares counted in
+       it (spare map of the final layout, commit a0df631)
+   * - Late changes on free spares within 150 um
+     - both fit
+     - Change A 14 gates, Change B 41 gates and a flop, farthest pin
+       139.7 um (late-change reach check, commit e2d02fa)
+   * - Port registers against the mean clock arrival
+     - within 300 ps (500 ps with macros)
+     - port skew 0.225 ns; clock latency 4.46 ns, skew 0.47 ns, clock-pin
+       slew 121 ps with the stock tree (second whole sign-off run)
    * - Worst setup slack at the slow corner
      - 0 ns or more
-     - -0.382 ns on 3 bridge write inputs, -0.035 ns on 1 response output
-       (first whole sign-off run)
+     - +0.279 ns, br_wr_data[208] to its pin register (second whole
+       sign-off run)
+   * - Worst hold slack at the fast corner
+     - 0 ns or more
+     - +0.159 ns (second whole sign-off run)
    * - Static drop per rail
      - at most 48 mV
-     - 43.9 mV, 2.44% (first whole sign-off run)
+     - 44.0 mV, 2.45% (second whole sign-off run)
    * - Longest scan chain
      - at most 1,000 flops
-     - 779 (31 clk chains of 778 or 779, hclk chain of 112; scan flush of
-       the routed netlist)
+     - 781 (31 clk chains of 780 or 781, hclk chain of 110; scan flush of
+       the routed netlist, commit 3d922fd)
