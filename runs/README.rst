@@ -87,4 +87,12 @@ Each row is a run that decided something; its record is the file named.
      - 0 router, 0 antenna
      -
      - signoff_second.rst
-
+   * - Third whole sign-off, empty pending list
+     - GDS, sign-off (SIGNOFF PASS)
+     - +0.279 (slow corner)
+     - 0
+     - +0.159 (fast corner)
+     - 1,173 (free tracks on every edge)
+     - 0 router, 0 DRC
+     - die 6.30 mm2, 58.9%
+     - signoff_third.rst
