@@ -110,3 +110,9 @@ max = 2.0
 [[goal]]
 figure = "bench_cancel_cycles"
 max = 3
+
+# Outline: 55% utilization at the frozen RTL's cell area, about 2.5:1, widened about 3%
+# so that the west macro column stands beside the line-buffer row
+[[goal]]
+figure = "die_area_um2"
+max = 6330000
