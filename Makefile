@@ -138,29 +138,62 @@ CLOCK_REPORT_DIR = build/clock_report
 CLOCK_SPEF_DIR ?= $(SIGNOFF_OUT)/full/parasitics
 CLOCK_CORNERS = ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 
+# Clock tree targets, judged at the slow corner in functional mode
+CLOCK_JUDGE_CORNER ?= ss_100C_1v60
+CLOCK_JUDGE_MODE ?= func
+CLOCK_SKEW_MAX_clk ?= 0.30
+CLOCK_INSERTION_MAX_clk ?= 4.46
+CLOCK_SKEW_MAX_hclk ?= 0.10
+CLOCK_SRAM_OFFSET_MAX ?= 0.15
+CLOCK_LIMITS = CLOCK_JUDGE_CORNER=$(CLOCK_JUDGE_CORNER) CLOCK_JUDGE_MODE=$(CLOCK_JUDGE_MODE) \
+	CLOCK_SKEW_MAX_clk=$(CLOCK_SKEW_MAX_clk) CLOCK_INSERTION_MAX_clk=$(CLOCK_INSERTION_MAX_clk) \
+	CLOCK_SKEW_MAX_hclk=$(CLOCK_SKEW_MAX_hclk) CLOCK_SRAM_OFFSET_MAX=$(CLOCK_SRAM_OFFSET_MAX)
+
 clock-report:
 	mkdir -p $(CLOCK_REPORT_DIR)
-	rm -f $(CLOCK_REPORT_DIR)/clock_report.txt
+	rm -f $(CLOCK_REPORT_DIR)/clock_report.*
 	@set -o pipefail; status=0; for mode in func shift; do for corner in $(CLOCK_CORNERS); do \
-	  CLOCK_MODE=$$mode CLOCK_CORNER=$$corner CLOCK_SDC=constraints/wve_$$mode.sdc CLOCK_SPEF_DIR=$(CLOCK_SPEF_DIR) \
-	    CLOCK_TABLE=$(CLOCK_REPORT_DIR)/clock_report.txt $(CLOCK_REPORT_CMD) 2>&1 | tee $(CLOCK_REPORT_DIR)/$$mode.$$corner.log || status=1; \
+	  CLOCK_MODE=$$mode CLOCK_CORNER=$$corner CLOCK_SDC=constraints/wve_$$mode.sdc CLOCK_PARASITICS=spef CLOCK_SPEF_DIR=$(CLOCK_SPEF_DIR) \
+	    CLOCK_TABLE=$(CLOCK_REPORT_DIR)/clock_report.txt $(CLOCK_LIMITS) $(CLOCK_REPORT_CMD) 2>&1 | tee $(CLOCK_REPORT_DIR)/$$mode.$$corner.log || status=1; \
 	done; done; cat $(CLOCK_REPORT_DIR)/clock_report.txt; exit $$status
 
-# The tightened clock-path slew limit and a missing parasitics file must each make the report fail
+# Early clock report on the database at global route, with the flow's wire estimate in place of extraction
+.PHONY: clock-report-grt
+CLOCK_GRT_CORNERS = ss_100C_1v60 ff_n40C_1v95
+
+clock-report-grt: CLOCK_DESIGN = $(FLOW_RESULTS)/5_1_grt.odb
+clock-report-grt:
+	mkdir -p $(CLOCK_REPORT_DIR)
+	rm -f $(CLOCK_REPORT_DIR)/clock_report_grt.*
+	@set -o pipefail; status=0; for corner in $(CLOCK_GRT_CORNERS); do \
+	  CLOCK_MODE=func CLOCK_CORNER=$$corner CLOCK_SDC=constraints/wve_func.sdc CLOCK_PARASITICS=global_route \
+	    CLOCK_TABLE=$(CLOCK_REPORT_DIR)/clock_report_grt.txt $(CLOCK_LIMITS) $(CLOCK_REPORT_CMD) 2>&1 | tee $(CLOCK_REPORT_DIR)/grt.$$corner.log || status=1; \
+	done; cat $(CLOCK_REPORT_DIR)/clock_report_grt.txt; exit $$status
+
+# Each bad case must make the report fail on the item that it names. The cases run and are judged at the
+# typical corner. A missing parasitics file must fail too, and so must the early report on the database
+# of the tree stage, which has no global routes.
 clock-report-bad:
-	@mkdir -p $(CLOCK_REPORT_DIR); status=0; \
+	@mkdir -p $(CLOCK_REPORT_DIR); rm -f $(CLOCK_REPORT_DIR)/bad_cases.*; status=0; \
 	for case in tests/cases/clock_report_bad_*.tcl; do \
 	  item=$$(sed -n 's/^set expected_failure "\(.*\)"$$/\1/p' $$case); log=$(CLOCK_REPORT_DIR)/$$(basename $$case .tcl).log; \
-	  CLOCK_MODE=func CLOCK_CORNER=tt_025C_1v80 CLOCK_SDC=constraints/wve_func.sdc CLOCK_SPEF_DIR=$(CLOCK_SPEF_DIR) \
-	    CLOCK_TABLE=$(CLOCK_REPORT_DIR)/bad_cases.txt CLOCK_EDIT=$$case $(CLOCK_REPORT_CMD) > $$log 2>&1; code=$$?; \
+	  CLOCK_MODE=func CLOCK_CORNER=tt_025C_1v80 CLOCK_SDC=constraints/wve_func.sdc CLOCK_PARASITICS=spef CLOCK_SPEF_DIR=$(CLOCK_SPEF_DIR) \
+	    CLOCK_TABLE=$(CLOCK_REPORT_DIR)/bad_cases.txt CLOCK_EDIT=$$case $(CLOCK_LIMITS) CLOCK_JUDGE_CORNER=tt_025C_1v80 \
+	    $(CLOCK_REPORT_CMD) > $$log 2>&1; code=$$?; \
 	  if [ $$code -ne 0 ] && grep -q "^FAIL $$item:" $$log; then echo "$$case: fails on $$item, as it must"; \
 	  else echo "$$case: exit $$code, no FAIL on $$item"; status=1; fi; \
 	done; \
 	log=$(CLOCK_REPORT_DIR)/bad_no_parasitics.log; \
-	CLOCK_MODE=func CLOCK_CORNER=tt_025C_1v80 CLOCK_SDC=constraints/wve_func.sdc CLOCK_SPEF_DIR=$(CLOCK_REPORT_DIR)/no_parasitics \
-	  CLOCK_TABLE=$(CLOCK_REPORT_DIR)/bad_cases.txt $(CLOCK_REPORT_CMD) > $$log 2>&1; code=$$?; \
+	CLOCK_MODE=func CLOCK_CORNER=tt_025C_1v80 CLOCK_SDC=constraints/wve_func.sdc CLOCK_PARASITICS=spef \
+	  CLOCK_SPEF_DIR=$(CLOCK_REPORT_DIR)/no_parasitics CLOCK_TABLE=$(CLOCK_REPORT_DIR)/bad_cases.txt $(CLOCK_LIMITS) \
+	  $(CLOCK_REPORT_CMD) > $$log 2>&1; code=$$?; \
 	if [ $$code -ne 0 ] && grep -q "^FAIL parasitics: .*tt_025C_1v80.spef is missing" $$log; then \
 	  echo "missing parasitics: fails, as it must"; else echo "missing parasitics: exit $$code, no FAIL"; status=1; fi; \
+	log=$(CLOCK_REPORT_DIR)/bad_no_global_routes.log; \
+	$(MAKE) --no-print-directory clock-report-grt CLOCK_DESIGN=$(FLOW_RESULTS)/4_cts.odb \
+	  CLOCK_REPORT_DIR=$(CLOCK_REPORT_DIR)/no_global_routes > $$log 2>&1; code=$$?; \
+	if [ $$code -ne 0 ] && grep -q "^FAIL parasitics: global-route estimate" $$log; then \
+	  echo "estimate without global routes: fails, as it must"; else echo "estimate without global routes: exit $$code, no FAIL"; status=1; fi; \
 	exit $$status
 
 # Whole sign-off from a clean build, with the project's own scripts; outside CI
