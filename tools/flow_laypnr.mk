@@ -143,8 +143,13 @@ handoff:
 	  first=0; done
 	ls -l $(HANDOFF_DIR)
 
-# Clock report on the final database, in one session of two threads for each mode and corner
-CLOCK_REPORT_CMD = CLOCK_DESIGN=$(FLOW_RESULTS)/6_final.odb CLOCK_VIEWS=$(FLOW_VIEWS) \
+# Clock report on a database of the flow (or a DEF, with the LEFs), in one session of two threads for each
+# mode and corner. The estimate at global route takes the flow's own wire values.
+CLOCK_DESIGN ?= $(FLOW_RESULTS)/6_final.odb
+CLOCK_PLATFORM = $(FLOW_HOME)/platforms/sky130hd
+CLOCK_REPORT_CMD = CLOCK_DESIGN=$(CLOCK_DESIGN) CLOCK_VIEWS=$(FLOW_VIEWS) \
+	CLOCK_LEFS="$(CLOCK_PLATFORM)/lef/sky130_fd_sc_hd.tlef $(CLOCK_PLATFORM)/lef/sky130_fd_sc_hd_merged.lef $(wildcard $(FLOW_VIEWS)/*.lef)" \
+	CLOCK_RC=$(CURDIR)/tools/flow_rc.tcl PLATFORM_DIR=$(CLOCK_PLATFORM) \
 	$(FLOW_OPENROAD) -threads 2 -exit -no_splash scripts/clock_report.tcl
 
 # Reach of the two late changes to the free spares, on the routed database
