@@ -65,7 +65,10 @@ export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/padding.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/placed.tcl
 
 # Clock tree: timing repaired in the hook on the built tree
-export PRE_CTS_TCL            = $(FLOW_DIR)/padding.tcl
+export PRE_CTS_TCL            = $(FLOW_DIR)/clock_tree.tcl
+export CLOCK_REGION_SPAN         = 540
+export CLOCK_MAX_SKEW         = 0.2
+export CLOCK_SRAM_ALIGN       = 0.05
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(FLOW_DIR)/cts.tcl
 # Keep a wider hold margin, because the routed and extracted design read 0.12 ns less hold slack at the
