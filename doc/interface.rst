@@ -7,6 +7,11 @@ AHB-Lite slave for its registers, with an interrupt. Their protocols and the
 registers are given here fully enough to verify the block at its ports. How
 the engine works inside is in the specification.
 
+Two revisions ship, the base and a metal-only respin (specification,
+Respin). At the ports they differ only in CTRL bit 3 and the cancel rule
+that it selects, and in the coding of words whose two encodings cost the
+same (specification, Encoder).
+
 Conventions
 -----------
 
@@ -510,6 +515,14 @@ These cases differ from the table:
   edges after the edge that took beat 1 (down to d = -31 with the
   defaults). Later the engine sends no cancel and the read waits for the
   bank.
+* In the respin, while CTRL.NO_LATE_CANCEL is 1, a pulse of iteration 2 or
+  later is treated as a replayed pulse. Iterations count from 0 as in the
+  specification (Lanes), so these are the line's third and later
+  iterations, and a replay keeps the iteration of the pulse that it
+  repeats. Iterations 0 and 1 stay cancellable once, and a replay never
+  is. The iteration of a pulse shows at the port in its amplitudes
+  (specification, Lanes). The bit's value in the read's lookup cycle, which
+  is its value after E1, decides.
 
 A cancel reaches the array at most 3 edges after the read, counting E1 as
 the first.
@@ -562,7 +575,7 @@ Register map
    * - 0x000
      - CTRL
      - RW
-     - enable and interrupt enables
+     - enable, interrupt enables and, in the respin, the late-cancel guard
    * - 0x004
      - LOOP
      - RW
@@ -641,6 +654,18 @@ CTRL (0x000, reset 0x0000_0001)
      - RW
      - 0
      - STATUS.LOG_OVERFLOW raises irq
+   * - 3
+     - NO_LATE_CANCEL
+     - RW, respin only
+     - 0
+     - 1 = a host read miss neither withdraws nor cancels a pulse of
+       iteration 2 or later (Array port, Cancel). In the base revision the
+       bit reads 0 and ignores writes.
+
+A write to CTRL reaches NO_LATE_CANCEL at the clk edge at which the clk side
+performs the access and raises its acknowledge (AHB-Lite slave), before the
+slave completes the data phase. A read registered at the bridge after the
+AHB write has completed is therefore judged with the new value.
 
 LOOP (0x004, reset 0x0008_202E)
 
@@ -975,6 +1000,13 @@ Where requests meet
    * - A staged line and several free lanes
      - One line is staged at a time and one free lane takes it. Which lane
        takes it is free.
+   * - A CTRL write that changes NO_LATE_CANCEL and a read that would
+       cancel (respin)
+     - Let W be the clk edge at which the write reaches the bit (CTRL). A
+       read with E1 at or after W is judged with the new value, and a read
+       with E1 before W with the old one. The last read judged with the
+       old value has E2 = W, and a withdrawal or cancel that it loads at
+       that edge is carried out, with arr_cancel at E3.
    * - A register write and a hardware update of the same bit
      - STATUS keeps a cause set in the write's cycle. EQCOUNT drops the
        words of the write's cycle. LOG_POP does not pop an entry logged in

@@ -177,11 +177,11 @@ register, it forms these counts and costs::
    eq    = cost1 == cost0
 
 The base revision stores f = inv, so an equal cost keeps the word
-uninverted. The coded stored bits are C = f ? ~N : N and the coded word is
-{f, C}. Only cells that change are enabled, with en[31:0] = C ^ O and
-en[32] = f ^ fo. Each word with eq = 1 adds one to the EQCOUNT register.
-Change A of the respin replaces f = inv by f = (eq ? fo : inv), and the
-equal-cost flag that it needs is already a net of the base.
+uninverted. The respin stores f = (eq ? fo : inv) (Change A), so an equal
+cost keeps the word's present flip bit. The coded stored bits are
+C = f ? ~N : N and the coded word is {f, C}. Only cells that change are
+enabled, with en[31:0] = C ^ O and en[32] = f ^ fo. Each word with eq = 1
+adds one to the EQCOUNT register in both revisions.
 
 The encoder has five stages (capture of N, O and fo, the 16-bit half counts,
 their sums, the weighted costs, then compare and select) and writes the
@@ -538,6 +538,15 @@ the read that waits for its line to fill, since misses are sent in queue
 order behind hits. Array read latency and the response path come on top of
 it.
 
+The respin's CTRL.NO_LATE_CANCEL makes the pulses of later iterations
+uncancellable, and the third bound holds for it unchanged. From the edge
+that registers a miss until the miss is sent, no pulse is granted to its
+bank, so every pulse not yet granted at that edge waits behind the miss.
+Only a pulse granted earlier can be ahead of it, and a bank takes no second
+pulse while one is in flight or running. The miss therefore waits for at
+most one pulse that cannot be cancelled, which is the pulse that the bound
+already counts.
+
 Cancel window
 ~~~~~~~~~~~~~
 
@@ -869,6 +878,12 @@ tie nets a routing-only margin on the south and west edges. At the planned
 cell area the die is 3.906 mm x 1.575 mm (6.15 mm2). The measured die is
 4.010 mm x 1.569 mm (first placement run).
 
+The specification's outline limit is a die area of at most 6,330,000 um2:
+55% utilization at the frozen RTL's cell area and about 2.5:1, widened about
+3% so that the west macro column stands beside the line-buffer row. The
+signed-off die is 4010.16 x 1571.28 um, or 6,301,084 um2, 0.5% under the
+limit.
+
 .. list-table::
    :header-rows: 1
    :widths: 25 75
@@ -897,14 +912,63 @@ cell area the die is 3.906 mm x 1.575 mm (6.15 mm2). The measured die is
 Clock tree
 ~~~~~~~~~~
 
-The plan is a clk trunk from the east pin along the long axis with balanced
-branches, with the macros' clk0 pins balanced with the flops they face. The
-layout uses the tree builder's own tree for now. A designed trunk was built
-and routed globally (run record, Designed clock tree trial), but the tree
-builder does not balance the flops behind the 471 clock gates against the
-flops on the taps, and the trial ended at 6.06 ns mean latency with 2.80 ns
-of spread, against 4.39 ns and 0.37 ns for the builder's tree. The designed
-trunk stays open until the gated branches can be balanced.
+clk enters on the east edge at mid-height (4009 um, 786 um) and reaches
+24,199 registers and the 11 SRAM clock pins. Of the registers, 8,250 are
+clocked directly and 15,949 sit behind 469 clock gates (sdlclkp_2). One
+percent of the registers lie outside 564 to 3,662 um by 510 to 1,546 um at
+either end, so the register area is about 3.1 x 1.04 mm, above the
+line-buffer row and east of the west column. The bridge registers sit at
+the west end, the port registers under the north pins and the AHB slave by
+the east pins.
+
+Most gates drive a few dozen registers within 500 um, but a gate's
+registers follow the data, not the gate: the three write-buffer slot gates
+drive 262 registers each over about 3,600 um, and 281 gates have registers
+in more than one region of the grid below. A gate that spans the die
+delays its registers by its own tree, up to 3 ns in the trial (run record,
+Designed clock tree trial), and no tap of a trunk holds it. The plan
+therefore fixes that at the gate:
+
+#. The register area is divided into 8 x 2 clock regions of about 387 x
+   518 um (``CLOCK_REGION_SPAN`` 540 um, rounded to a power of two in each
+   direction).
+#. Every gate whose registers fall in several regions is copied once for
+   each further region, and the registers of that region move to the copy.
+   A copy shares the gate's clock, enable and scan enable, so the logic
+   and equivalence checks see a cloned gate. The layout has 901 gates.
+#. Every gate is placed at the middle of its registers, so no gated tree
+   spans more than one region.
+#. The tree builder builds clk from the port with its skew bound at
+   0.20 ns, so it hangs each gate at the level its branch needs. Unbounded,
+   it spends skew on timing and the gated registers spread by 0.4 ns or
+   more.
+#. Each SRAM clock pin that arrives more than 0.05 ns before the mean of
+   the registers on its port-0 inputs and read data is delayed by
+   sky130_fd_sc_hd__clkbuf_2 cells in front of the pin, so that the read
+   capture and the macro's setup see the same clock.
+#. hclk reaches its 110 registers through the builder's tree under the
+   same bound. The AHB slave's registers stand by the east pins, and the
+   spare sets' hclk flops spread over the east 1.4 mm (x from 2,550 um).
+
+The builder's tree is built of clkbuf cells from clkbuf_2 to clkbuf_16 on
+met3 and met4, with a non-default rule on its upper half. A stage of
+clkbuf_16 into 1 mm of met4 takes about 0.3 ns at ss, and a leaf stage
+about 0.25 ns, so the port to the far west registers (about 3.5 mm) costs
+10 to 12 stages. The plan's figures at global route are 4.24 ns mean
+insertion at ss with 0.27 ns skew (1.72 ns and 0.13 ns at ff), hclk skew
+0.04 ns, and 4,563 hold buffers after the tree against 5,837 for the stock
+tree (run record, Designed clock tree attempts).
+
+A designed trunk with taps was built as well and dropped. Its trunk was
+balanced to 33 ps, but each tap then had to delay its directly clocked
+registers to its slowest gated branch, and the taps ended 1.0 ns apart at
+6.5 ns of insertion (same run record).
+
+The targets, measured on the final layout by the clock report at every
+corner and mode, are clk register skew at ss of 0.30 ns or less, clk mean
+insertion at ss no more than the stock tree's 4.46 ns, every SRAM clock pin
+within 0.15 ns of its registers, hclk skew at ss of 0.10 ns or less and
+clock slew within the constraints' 0.75 ns everywhere.
 
 Every port budget counts from the mean clock arrival at the registers (the
 constraints take it from the built tree at each corner), so the insertion
@@ -1032,6 +1096,64 @@ commit on, every RTL change needs a reason from a report, a review or a
 failing test, given in its commit message and in the run records, and the
 coverage run is part of CI.
 
+Respin
+------
+
+Two revisions of the engine ship, the base revision and a metal-only respin
+with two changes. The respin keeps the base's placement and every mask
+below mcon, and it builds both changes from spare cells. After reset it
+behaves as the base.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 42 42
+
+   * - Change
+     - Base revision
+     - Respin
+   * - A, equal-cost words
+     - f = inv, so an equal cost codes the word uninverted
+     - f = (eq ? fo : inv), so an equal cost keeps the old flip bit
+       (Encoder)
+   * - B, late cancels
+     - CTRL bit 3 reads 0 and ignores writes, and a miss cancels any pulse
+       that is not a replay
+     - CTRL.NO_LATE_CANCEL, reset 0. While it is 1, a miss cancels no pulse
+       of iteration 2 or later (interface specification, CTRL and Array
+       port, Cancel)
+
+Nothing else differs. The EQCOUNT rule, the cancel latency, the Bounds
+table and the program loop are the same in both revisions.
+
+The frozen RTL is not edited. Each change is a patch in ``eco/``, and
+``make eco-src`` applies the changes listed in ``ECO_CHANGES`` (both by
+default) to a copy of the RTL and testbench in ``build/eco/src``. ``make
+eco-synth`` synthesizes that copy with the base's settings, and ``make
+eco-eqcheck`` proves the netlist equal to the patched RTL.
+
+Change A is a 2:1 mux in stage 5 of each word encoder, between the compare
+and the target and mask registers, which selects fo where eq = 1. The
+equal-cost flag is already a net of the base, since it drives the register
+of the EQCOUNT flags.
+
+Change B adds one flop in ``wve_regs``, loaded with wdata[3] by the CTRL
+write strobe and reset by the core reset. It is clocked by the ungated clk
+and not by the CTRL register's clock gate, because in the layout it is a
+spare scan flop on the clk leaves. In the scheduler's cancel compare, a
+lane's replay flag is replaced by replay | (NO_LATE_CANCEL & k >= 2), with k
+the lane's iteration register. The cancel path has one cycle from the read's
+port register to arr_cancel (Pipeline), and spare gates far from it would
+lengthen it. The new gates therefore take only registers as inputs and sit
+on the lane side of the compare, so the read's own path is unchanged.
+
+Counted in the spare set's cell types, Change A is one MUX2 a word, 8 in
+all. Change B is about 6 NAND2, NOR2 and INV cells a lane (the OR of
+iteration bits 3 to 1, the AND with the bit and the OR with the replay
+flag), 48 in all, and in ``wve_regs`` the flop, the MUX2 on its D pin and
+about two gates in the CTRL read path. A synthesis of the patched copy
+restructures logic far from the changes, so its cell totals do not give
+these counts (Measured figures).
+
 Measured figures
 ----------------
 
@@ -1087,6 +1209,13 @@ measured" have not been run.
    * - Static drop per rail
      - at most 48 mV
      - 44.0 mV, 2.45% (second whole sign-off run)
+   * - Respin netlist against its RTL
+     - equal
+     - equal, both changes (make eco-eqcheck on base commit 45410d8).
+       Synthesized cells 73,889 (logic 48,944, registers 23,774) against
+       the base's 74,188 (49,228 and 23,773). Change A alone gives 74,129,
+       Change B alone 73,441, and the copy without a change the base's
+       netlist exactly (make eco-synth)
    * - Longest scan chain
      - at most 1,000 flops
      - 781 (31 clk chains of 780 or 781, hclk chain of 110; scan flush of

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Test vector generator for the encoder, lane, amplitude and log."""
+"""Test vector generator for the encoder, lane, amplitude, log and cancel rule."""
 
 import argparse
 import os
@@ -220,12 +220,66 @@ def log_file():
     return lines
 
 
+# Cancel vectors: a read miss on the bank of a pulse, base rule and Change B
+
+OUTCOME_CODES = {
+    ref.PULSE_WAITS: 0,
+    ref.READ_WAITS: 1,
+    ref.WITHDRAW_BOTH: 2,
+    ref.WITHDRAW_CANCEL: 3,
+    ref.CANCEL: 4,
+}
+
+CANCEL_FIELDS = [
+    ("zero", 3),
+    ("replay", 1),
+    ("iteration k[3:0]", 4),
+    ("zero", 3),
+    ("CTRL.NO_LATE_CANCEL in the lookup cycle", 1),
+    ("offset d = G - E1[7:0], two's complement", 8),
+    ("VERIFY_WAIT[7:0]", 8),
+    ("zero", 3),
+    ("cancellable", 1),
+    ("zero", 1),
+    ("outcome[2:0]: 0 pulse waits, 1 read waits for the bank, 2 both beats withdrawn, "
+     "3 beat 1 withdrawn and cancel, 4 cancel", 3),
+]
+CANCEL_WIDTH = sum(bits for _, bits in CANCEL_FIELDS)
+
+
+def cancel_file():
+    cases = []
+    for replay in (0, 1):
+        for iteration in (0, 1, 2, 3, 7, 15):
+            for guard in (0, 1):
+                for offset in (-32, -31, -4, -3, -2, -1, 0, 1, 2, 5):
+                    cases.append((replay, iteration, guard, offset, 32))
+
+    # Short verify waits close the window for a running pulse
+    for verify_wait in (3, 4, 10):
+        for iteration in (0, 2):
+            for guard in (0, 1):
+                for offset in (-10, -9, -3, -2):
+                    cases.append((0, iteration, guard, offset, verify_wait))
+
+    lines = header("Cancel vectors: read miss on the bank of a pulse (base rule, and Change B with the bit set)",
+                   CANCEL_FIELDS, CANCEL_WIDTH)
+    for replay, iteration, guard, offset, verify_wait in cases:
+        can_cancel = ref.cancellable(replay, iteration, guard)
+        outcome = ref.cancel_outcome(offset, can_cancel, verify_wait)
+        values = [0, replay, iteration, 0, guard, offset & 0xFF, verify_wait, 0,
+                  int(can_cancel), 0, OUTCOME_CODES[outcome]]
+        lines.append(hex_line(pack(values, CANCEL_FIELDS), CANCEL_WIDTH))
+    return lines
+
+
 FILES = {
     "vectors_encoder.hex": lambda: encoder_file(False),
     "vectors_encoder_change_a.hex": lambda: encoder_file(True),
     "vectors_lane.hex": lane_file,
     "vectors_amplitude.hex": amplitude_file,
     "vectors_log.hex": log_file,
+    "vectors_cancel.hex": cancel_file,
 }
 
 

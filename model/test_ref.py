@@ -49,7 +49,7 @@ def check_encoder(case):
 
 
 def other_cases():
-    """(name, got, expected) for decode, lane, amplitude, log and count."""
+    """(name, got, expected) for decode, lane, amplitude, log, count and cancel."""
     cases = []
 
     # Flip decode and a coded line round trip
@@ -99,35 +99,93 @@ def other_cases():
     # Lane: an empty mask needs no pulse
     result = ref.run_lane(0, target=5, enable=0, array_line=5, program=lambda m, k: m)
     cases.append(("lane with no pulse", result.status, "no pulse"))
+    return cases + cancel_cases()
+
+
+def cancel_cases():
+    """(name, got, expected) for the cancel rule, base and Change B."""
+    cases = []
+
+    # Cancellable from (replay, iteration, NO_LATE_CANCEL)
+    table = [
+        (0, 0, 0, True), (0, 2, 0, True), (0, 15, 0, True), (1, 0, 0, False),
+        (0, 0, 1, True), (0, 1, 1, True), (0, 2, 1, False), (0, 7, 1, False),
+        (0, 15, 1, False), (1, 1, 1, False), (1, 2, 1, False),
+    ]
+    for replay, iteration, guard, expected in table:
+        cases.append((f"cancellable, replay {replay}, k = {iteration}, bit {guard}",
+                      ref.cancellable(replay, iteration, guard), expected))
+
+    # Cancel table by offset d = G - E1
+    outcomes = [
+        (-3, True, 32, ref.CANCEL), (-2, True, 32, ref.CANCEL),
+        (-1, True, 32, ref.WITHDRAW_CANCEL), (0, True, 32, ref.WITHDRAW_BOTH),
+        (1, True, 32, ref.PULSE_WAITS), (5, True, 32, ref.PULSE_WAITS),
+        (-3, False, 32, ref.READ_WAITS), (-1, False, 32, ref.READ_WAITS),
+        (0, False, 32, ref.READ_WAITS), (1, False, 32, ref.PULSE_WAITS),
+        (-31, True, 32, ref.CANCEL), (-32, True, 32, ref.READ_WAITS),
+        (-9, True, 10, ref.CANCEL), (-10, True, 10, ref.READ_WAITS),
+    ]
+    for offset, can_cancel, verify_wait, expected in outcomes:
+        cases.append((f"outcome at d = {offset:+d}, cancellable {int(can_cancel)}, "
+                      f"VERIFY_WAIT {verify_wait}",
+                      ref.cancel_outcome(offset, can_cancel, verify_wait), expected))
+
+    # The bit after E1 judges the read: a write at W applies from E1 = W on
+    writes = [(100, 1), (200, 0)]
+    for read_edge, expected in [(0, 0), (99, 0), (100, 1), (199, 1), (200, 0)]:
+        cases.append((f"bit for a read at E1 = {read_edge}",
+                      ref.no_late_cancel_for_read(read_edge, writes), expected))
+
+    # Iteration 2 at d = -3: a read one edge before the setting write still cancels
+    for read_edge, expected in [(99, ref.CANCEL), (100, ref.READ_WAITS)]:
+        guard = ref.no_late_cancel_for_read(read_edge, [(100, 1)])
+        cases.append((f"iteration 2, d = -3, E1 = {read_edge}, bit set at 100",
+                      ref.cancel_outcome(-3, ref.cancellable(0, 2, guard)), expected))
     return cases
 
 
 def read_extra(path):
-    """Encoder cases from a file: name | N O fo WS WR change_a | f C en cost0 cost1 eq."""
-    cases = []
+    """Cases from a file, encoder or cancel, told apart by their count of inputs.
+
+    Encoder: name | N O fo WS WR change_a | f C en cost0 cost1 eq
+    Cancel:  name | replay k NO_LATE_CANCEL d VERIFY_WAIT | outcome
+    """
+    encoder = []
+    cancel = []
     with open(path) as handle:
         for line in handle:
             line = line.split("#", 1)[0].strip()
             if not line:
                 continue
             name, inputs, outputs = (part.strip() for part in line.split("|"))
-            new, old, old_flip, ws, wr, change_a = (int(x, 0) for x in inputs.split())
+            values = [int(x, 0) for x in inputs.split()]
+            if len(values) == 5:
+                replay, iteration, guard, offset, verify_wait = values
+                got = ref.cancel_outcome(offset, ref.cancellable(replay, iteration, guard),
+                                         verify_wait)
+                cancel.append((name, got, outputs))
+                continue
+            new, old, old_flip, ws, wr, change_a = values
             expected = tuple(int(x, 0) for x in outputs.split())
-            cases.append((name, new, old, old_flip, ws, wr, bool(change_a), expected))
-    return cases
+            encoder.append((name, new, old, old_flip, ws, wr, bool(change_a), expected))
+    return encoder, cancel
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--extra", action="append", default=[],
-                        help="file of more encoder cases (may hold a wrong one)")
+                        help="file of more encoder or cancel cases (may hold a wrong one)")
     args = parser.parse_args()
 
     encoder_cases = list(ENCODER_CASES)
+    extra_results = []
     for path in args.extra:
-        encoder_cases += read_extra(path)
+        encoder, cancel = read_extra(path)
+        encoder_cases += encoder
+        extra_results += cancel
 
-    results = [check_encoder(case) for case in encoder_cases] + other_cases()
+    results = [check_encoder(case) for case in encoder_cases] + other_cases() + extra_results
     passed = 0
     failed = 0
     for name, got, expected in results:

@@ -147,3 +147,53 @@ def run_lane(address, target, enable, array_line, program, iter_limit=8,
 
     entry = log_entry(address, iter_limit, popcount(mask))
     return LaneResult("exhausted", iter_limit, amplitudes, mask, entry)
+
+
+# Cancel table outcomes for a read miss on the bank of a pulse
+PULSE_WAITS = "pulse_waits"
+READ_WAITS = "read_waits"
+WITHDRAW_BOTH = "withdraw_both"
+WITHDRAW_CANCEL = "withdraw_cancel"
+CANCEL = "cancel"
+
+
+def cancellable(replay, iteration, no_late_cancel=False):
+    """Whether a read miss may withdraw or cancel a lane's pulse.
+
+    A replay never may. With the respin's CTRL.NO_LATE_CANCEL set, neither may
+    a pulse of iteration 2 or later, counting from 0.
+    """
+    if replay:
+        return False
+    return not (no_late_cancel and iteration >= 2)
+
+
+def cancel_outcome(offset, can_cancel, verify_wait=32):
+    """Outcome of a read miss at d = G - E1 from the grant of a pulse on its bank."""
+    if offset >= 1:
+        return PULSE_WAITS
+    if not can_cancel:
+        return READ_WAITS
+    if offset == 0:
+        return WITHDRAW_BOTH
+    if offset == -1:
+        return WITHDRAW_CANCEL
+
+    # The cancel register loads at E2, which must be at most VERIFY_WAIT - 3 edges after beat 1 (G + 3)
+    if (-offset - 2) <= verify_wait - 3:
+        return CANCEL
+    return READ_WAITS
+
+
+def no_late_cancel_for_read(read_edge, writes, reset_value=0):
+    """Value of NO_LATE_CANCEL that judges a read registered at read_edge (E1).
+
+    writes lists (W, value) for each CTRL write, W being the clk edge at which
+    the write reaches the bit. The value after E1 counts, so a write at W = E1
+    already applies.
+    """
+    value = reset_value
+    for edge, written in sorted(writes):
+        if edge <= read_edge:
+            value = written
+    return value
