@@ -54,6 +54,7 @@ bench:
 
 # Protocol models, outside CI
 -include model/model.mk
+include eco/rtl.mk
 
 # Mutants through the sign-off command
 mutants:
