@@ -4,7 +4,10 @@ Design review
 The plan was checked for faults before design work by working concrete
 cases through it, and a second check followed once the protocols were
 written out. Rows R1 to R14 come from the first check and rows C1 to C6 from
-the second. Each fault is fixed in the specification as it stands. A row stays open
+the second. Rows K1 to K6 come from a check of the clock tree plan
+(specification, Clock tree), and rows P1 to P7 from a check of the respin's
+definition (specification, Respin, and interface specification, CTRL and
+Array port), each given only the requirements and those sections. Each fault is fixed in the specification as it stands. A row stays open
 until the run that covers it has passed; the state names that run.
 
 .. list-table::
@@ -202,10 +205,10 @@ until the run that covers it has passed; the state names that run.
        repair. The designed trunk with balanced branches was tried and
        left the gated flops unbalanced (2.80 ns of spread), so the
        tree builder's own tree stays.
-     - second whole sign-off run (slack and clocks checks); the trial of
-       the designed trunk
-     - closed for the budgets (setup +0.279 ns, clocks check passed); the
-       designed trunk stays open
+     - second and fourth whole sign-off runs (slack and clocks checks);
+       the designed clock tree attempts
+     - closed (fourth whole run on the designed tree: bridge inputs
+       +0.326 ns, port skew 0.154 ns, clocks check passed)
    * - C6
      - Registered write ports take a second write to a line in the cycle in
        which the plan says it is held, because br_wr_ready is still high
@@ -270,3 +273,119 @@ until the run that covers it has passed; the state names that run.
        (PULSE_TIME) and the verify wait, whichever ends first.
      - pipeline model, +test=cancel
      - closed (pipeline model, +test=cancel)
+   * - K1
+     - An SRAM clock pin moved to the mean of the registers on its inputs and
+       read data can end 0.15 ns late against its capture registers alone,
+       which takes 0.15 ns from the half-cycle read path (4.33 ns window);
+       a late pin gets no fix.
+     - medium
+     - None in the plan: the bar is the specification's limit (every clock
+       pin within 0.15 ns of that mean). The half-cycle read paths are timed
+       by the sign-off at every corner and mode with the built tree.
+     - whole sign-off run, timing; clock report, SRAM offsets
+     - closed (fourth whole run: SRAM read paths met at every corner; SRAM offsets +0.018 to +0.100 ns)
+   * - K2
+     - In shift mode clk and hclk differ in insertion by about 2 ns at ss,
+       so a chain hop from an hclk flop to a clk flop would fail hold.
+     - medium
+     - None needed: the hclk flops form chain 31 of their own (Scan), so no
+       chain crosses the clocks.
+     - scan flush run; whole sign-off run, hold in shift mode
+     - closed (scan flush; shift hold in the sign-off)
+   * - K3
+     - Spare hclk flops stand only in the sets east of x = 2,550 um, so the
+       west 59% of the register area has no hclk spare flop within 150 um,
+       as requirement 7 reads for both clocks.
+     - medium
+     - None: every hclk register and all hclk logic (the AHB slave and its
+       synchronizers) lies in the east, so an hclk change is made there. The
+       departure stands in the specification (Spare cells) and the README.
+     - spare map (per-kind reach)
+     - open, listed
+   * - K4
+     - Skew grew 0.07 ns from the builder's bound to global route, and the
+       same growth again to the extracted layout would pass the 0.30 ns
+       target.
+     - medium
+     - Judged on the extracted layout by the clock report; a miss stays
+       listed with its figure.
+     - clock report on the whole sign-off run's parasitics
+     - open, listed: 0.375 ns on the extracted layout (clock report, fourth whole run)
+   * - K5
+     - The plan's per-stage delays do not add up to its insertion (at most
+       3.55 ns from 12 stages against 4.24 ns), and the clock gate stage has
+       no figure.
+     - medium
+     - The section gives the stages of the farthest gated register as
+       measured on the extracted layout.
+     - clock stage table from the whole sign-off run's parasitics
+     - closed (specification, Clock tree: stages of the farthest gated register)
+   * - K6
+     - Port budgets count from the mean arrival, but the 5% derate on a
+       4.2 ns clock path costs each port path about 0.21 ns.
+     - low
+     - None: the sign-off times the ports with the derates applied, and its
+       port skew check compares the registers with the mean.
+     - whole sign-off run, timing and clocks
+     - closed (fourth whole run: port skew 0.154 ns, setup met in both modes)
+   * - P1
+     - "After reset the respin behaves as the base" is false: Change A has
+       no enable, so an equal-cost word with old flip bit 1 is coded
+       differently from the first write.
+     - medium
+     - Reworded: after reset the respin differs only in Change A.
+     - respin bench, +test=equal_cost
+     - closed (specification, Respin)
+   * - P2
+     - A pulse that cannot be cancelled, granted at the read's own edge,
+       frees the bank pulse time plus 4 cycles later, so the third bound's
+       pulse term of pulse time plus 2 is 2 cycles short (in the base too,
+       for a replay).
+     - medium
+     - Pulse term raised to pulse time plus 4 cycles, third bound 79 cycles
+       (specification, Bounds).
+     - respin bench, +test=late_cancel (longest withheld read 38 cycles)
+     - closed (specification, Bounds)
+   * - P3
+     - The iteration of a pulse does not show at the port when the
+       amplitude steps are zero or clamp, so a port checker cannot tell
+       iteration 1 from 2.
+     - low
+     - The interface specification defines the iteration as the count of
+       completed pulses since load, as a test must count it.
+     - respin bench counts completed pulses
+     - closed
+   * - P4
+     - The Respin table said the base cancels any pulse that is not a
+       replay, which contradicts the cancel table at d >= +1 and below the
+       window.
+     - low
+     - Reworded to refer to the cancel table.
+     - none needed
+     - closed
+   * - P5
+     - The reset of the NO_LATE_CANCEL flop cannot be decided from the
+       pages: a spare scan flop without a reset pin would need an extra gate
+       and a synchronous reset.
+     - low
+     - The specification names the cell (sdfrtp_1, asynchronous reset on
+       the clk domain's reset).
+     - gate-level start-state runs of the respin netlist
+     - see P-state below
+   * - P6
+     - One flop drives gates at all eight lanes, and the count has no
+       buffer for that net.
+     - low
+     - A spare buffer is taken where the net's slew needs it; slew is judged
+       by the respin's sign-off.
+     - respin sign-off, electrical
+     - see P-state below
+   * - P7
+     - Change B counts about 52 cells against the requirements' about 20,
+       and Change A puts a MUX2 into the stage-5 compare path with no timing
+       argument.
+     - low
+     - The count is explained by the per-lane gating; the stage-5 slack
+       before and after the patch is reported by the respin's run record.
+     - respin run record, changed-path slack
+     - see P-state below

@@ -520,9 +520,12 @@ These cases differ from the table:
   specification (Lanes), so these are the line's third and later
   iterations, and a replay keeps the iteration of the pulse that it
   repeats. Iterations 0 and 1 stay cancellable once, and a replay never
-  is. The iteration of a pulse shows at the port in its amplitudes
-  (specification, Lanes). The bit's value in the read's lookup cycle, which
-  is its value after E1, decides.
+  is. A line's iteration is the number of its pulses that completed
+  without a cancel since its lane was loaded. Its amplitudes show it only
+  while the steps are not zero and the amplitudes are below their maxima
+  (specification, Lanes), so a test counts the completed pulses. The
+  bit's value in the read's lookup cycle, which is its value after E1,
+  decides.
 
 A cancel reaches the array at most 3 edges after the read, counting E1 as
 the first.

@@ -528,10 +528,13 @@ and the nominal pulse time, and they are checked by the storm run.
      - 1 cycle of lookup, 6 x (Q - 1) cycles for the lines ahead of it (a
        hit at the queue head takes 6 cycles to forward, a miss one turn of
        4 slots), one pulse on its bank that cannot be cancelled (pulse time
-       plus 2 cycles), and its own 2 slots
+       plus 4 cycles), and its own 2 slots
 
 With N = 8 the first bound is 36 slots, the second 8 + 36 + 36 = 80 slots,
-and the third 1 + 42 + 32 + 2 = 77 cycles. Each line-buffer cycle taken by a
+and the third 1 + 42 + 34 + 2 = 79 cycles. The pulse term is for a pulse
+granted at the read's own edge: its beat 1 is taken 3 edges later, the bank
+is busy for the pulse time, and the registered busy bit frees it one edge
+after that. Each line-buffer cycle taken by a
 write beat or a pre-read return while a hit waits at the head adds one cycle
 to the third bound, so under write traffic it is not a fixed figure. The third excludes a hit ahead of
 the read that waits for its line to fill, since misses are sent in queue
@@ -539,7 +542,8 @@ order behind hits. Array read latency and the response path come on top of
 it.
 
 The respin's CTRL.NO_LATE_CANCEL makes the pulses of later iterations
-uncancellable, and the third bound holds for it unchanged. From the edge
+uncancellable, and the third bound holds for it unchanged (the pulse term
+already counts a replay granted at the read's own edge, the worst case). From the edge
 that registers a miss until the miss is sent, no pulse is granted to its
 bank, so every pulse not yet granted at that edge waits behind the miss.
 Only a pulse granted earlier can be ahead of it, and a bank takes no second
@@ -560,6 +564,11 @@ reaches the array while the pulse still runs. Later in the verify wait the
 read waits for the bank, as it does for a replayed pulse. A cancel after the
 pulse has ended would make the lane replay a pulse that the array had
 completed, so the cells would take two full pulses without a verify read.
+The lane control also stops offering its pulse for a cancel 30 edges after
+beat 1 (its PULSE_TIME parameter, the nominal array's pulse time), so with
+VERIFY_WAIT above 33 a read later than that waits for the bank instead of
+cancelling. That errs toward fewer cancels and was seen in a respin bench
+run with a 120-cycle array.
 
 Protocol models
 ---------------
@@ -950,25 +959,74 @@ therefore fixes that at the gate:
    same bound. The AHB slave's registers stand by the east pins, and the
    spare sets' hclk flops spread over the east 1.4 mm (x from 2,550 um).
 
-The builder's tree is built of clkbuf cells from clkbuf_2 to clkbuf_16 on
-met3 and met4, with a non-default rule on its upper half. A stage of
-clkbuf_16 into 1 mm of met4 takes about 0.3 ns at ss, and a leaf stage
-about 0.25 ns, so the port to the far west registers (about 3.5 mm) costs
-10 to 12 stages. The plan's figures at global route are 4.24 ns mean
-insertion at ss with 0.27 ns skew (1.72 ns and 0.13 ns at ff), hclk skew
-0.04 ns, and 4,563 hold buffers after the tree against 5,837 for the stock
-tree (run record, Designed clock tree attempts).
+The builder's tree is built of inverters and buffers from sizes 1 to 16 on
+met3 and met4, with a non-default rule on its upper half. The farthest
+gated register, a write-buffer slot register 4.0 mm from the pin, shows the
+stages at ss on the extracted layout of the fourth whole sign-off run: the
+pin's driver 0.24 ns, then 15 tree stages of 0.13 to 0.42 ns (about
+0.21 ns for an inverter into 0.1 to 0.2 pF, 0.35 to 0.42 ns for a buffer),
+the gate copy 0.30 ns and two leaf inverters of 0.13 ns, 4.18 ns in all.
+A directly clocked register beside it takes 18 stages and 4.66 ns, so the
+gate stands in for three tree stages. Without the 5% derate that the
+sign-off adds, these figures are about 0.2 ns lower than the sign-off's.
+
+.. list-table:: Clock tree targets, slow corner, functional mode
+   :header-rows: 1
+
+   * - Figure
+     - Target
+     - Stock tree (third whole run)
+     - Designed tree (fourth whole run)
+   * - clk mean insertion (ns)
+     - at most 4.46
+     - 4.463
+     - 4.284
+   * - clk register skew (ns)
+     - at most 0.30
+     - 0.469
+     - 0.375, missed
+   * - SRAM clock pin against its registers (ns)
+     - within 0.15
+     - -0.066 to +0.120
+     - +0.018 to +0.100
+   * - hclk register skew (ns)
+     - at most 0.10
+     - 0.037
+     - 0.049
+   * - Worst clock slew, any corner and mode (ns)
+     - at most 0.75
+     - 0.512
+     - 0.418
+   * - Hold buffers in the layout
+     - fewer than the stock tree
+     - 7,117
+     - 5,111
+   * - Clock power at ss (mW)
+     - reported
+     - 33.4
+     - 39.2
+
+The skew target is missed. At global route the tree read 0.27 ns, and
+routing and extraction added 0.10 ns, most of it in a few leaf clusters
+at both ends of the distribution: 99.8% of the registers lie within
+0.25 ns of each other (4.171 to 4.424 ns), and the extremes are four
+registers on two late leaf buffers (4.53 ns) and the two registers of a
+small gate copy (4.16 ns). The tree builder's own repair of a routed tree,
+tried once on the routed database, brought its skew measure from 0.374 to
+0.342 ns but left 6 router violations, and it undid the change. The miss
+stays listed.
 
 A designed trunk with taps was built as well and dropped. Its trunk was
 balanced to 33 ps, but each tap then had to delay its directly clocked
 registers to its slowest gated branch, and the taps ended 1.0 ns apart at
 6.5 ns of insertion (same run record).
 
-The targets, measured on the final layout by the clock report at every
-corner and mode, are clk register skew at ss of 0.30 ns or less, clk mean
-insertion at ss no more than the stock tree's 4.46 ns, every SRAM clock pin
-within 0.15 ns of its registers, hclk skew at ss of 0.10 ns or less and
-clock slew within the constraints' 0.75 ns everywhere.
+The clock report measures these targets on the final layout at every
+corner and mode and fails the whole sign-off target where one is missed.
+The plan's figures at global route were 4.24 ns mean insertion at ss with
+0.27 ns skew (1.72 ns and 0.13 ns at ff), hclk skew 0.04 ns, and 4,563
+hold buffers after the tree against 5,837 for the stock tree (run record,
+Designed clock tree attempts).
 
 Every port budget counts from the mean clock arrival at the registers (the
 constraints take it from the built tree at each corner), so the insertion
@@ -1101,8 +1159,9 @@ Respin
 
 Two revisions of the engine ship, the base revision and a metal-only respin
 with two changes. The respin keeps the base's placement and every mask
-below mcon, and it builds both changes from spare cells. After reset it
-behaves as the base.
+below mcon, and it builds both changes from spare cells. After reset the
+respin differs from the base only in Change A, which has no enable. With
+NO_LATE_CANCEL at its reset value of 0, its cancels are the base's.
 
 .. list-table::
    :header-rows: 1
@@ -1116,8 +1175,9 @@ behaves as the base.
      - f = (eq ? fo : inv), so an equal cost keeps the old flip bit
        (Encoder)
    * - B, late cancels
-     - CTRL bit 3 reads 0 and ignores writes, and a miss cancels any pulse
-       that is not a replay
+     - CTRL bit 3 reads 0 and ignores writes, and a miss cancels as tabled
+       in the interface specification (Array port, Cancel) unless the pulse
+       is a replay
      - CTRL.NO_LATE_CANCEL, reset 0. While it is 1, a miss cancels no pulse
        of iteration 2 or later (interface specification, CTRL and Array
        port, Cancel)
@@ -1139,7 +1199,8 @@ of the EQCOUNT flags.
 Change B adds one flop in ``wve_regs``, loaded with wdata[3] by the CTRL
 write strobe and reset by the core reset. It is clocked by the ungated clk
 and not by the CTRL register's clock gate, because in the layout it is a
-spare scan flop on the clk leaves. In the scheduler's cancel compare, a
+spare scan flop on the clk leaves: an sdfrtp_1, whose asynchronous reset
+pin the base already ties to the clk domain's reset (Spare cells). In the scheduler's cancel compare, a
 lane's replay flag is replaced by replay | (NO_LATE_CANCEL & k >= 2), with k
 the lane's iteration register. The cancel path has one cycle from the read's
 port register to arr_cancel (Pipeline), and spare gates far from it would
@@ -1152,7 +1213,11 @@ iteration bits 3 to 1, the AND with the bit and the OR with the replay
 flag), 48 in all, and in ``wve_regs`` the flop, the MUX2 on its D pin and
 about two gates in the CTRL read path. A synthesis of the patched copy
 restructures logic far from the changes, so its cell totals do not give
-these counts (Measured figures).
+these counts (Measured figures). The requirements' estimate of about 20
+gates for Change B counts the gating once; the scheduler compares every
+lane's bank and pulse stage, so the gating repeats for each of the 8
+lanes. The bit's own net runs from the flop to the eight lanes' gates and
+the CTRL read path, and takes a spare buffer where its slew needs one.
 
 Measured figures
 ----------------
@@ -1183,7 +1248,8 @@ measured" have not been run.
      - the bounds above
      - writes complete under the storm (bench, +test=storm); the lane
        bounds are not visible at the ports and were not measured, the read
-       bound was met in +test=ordering (71 cycles against 77)
+       bound was met in +test=ordering (71 cycles against 77, the bound
+       before the review's correction to 79)
    * - Cell area and utilization
      - 1.2 mm2, 55%
      - 1.106 mm2, 53.6% sized and 56.4% placed (first placement run)

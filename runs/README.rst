@@ -96,3 +96,30 @@ Each row is a run that decided something; its record is the file named.
      - 0 router, 0 DRC
      - die 6.30 mm2, 58.9%
      - signoff_third.rst
+   * - Designed H-tree to 16 taps, gates copied per region
+     - clock tree
+     - taps 6.00 to 7.02 ns, stopped
+     -
+     -
+     -
+     -
+     -
+     - clock_tree_designed.rst
+   * - Gate copies under the builder's tree, bound 0.2 ns
+     - global route
+     - -0.86 (slow corner)
+     - -1.84
+     - +0.17 (fast corner)
+     -
+     -
+     -
+     - clock_tree_designed.rst
+   * - Fourth whole sign-off, designed clock tree
+     - GDS, sign-off (SIGNOFF PASS)
+     - +0.291 (slow corner)
+     - 0
+     - +0.167 (fast corner)
+     -
+     - 0 router, 0 DRC
+     - die 6.30 mm2, 59.1%
+     - signoff_fourth.rst
