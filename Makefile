@@ -5,6 +5,7 @@ export TMPDIR ?= /tmp
 
 include tools/flow.mk
 include tools/flow_laypnr.mk
+include scripts/xor.mk
 
 SIGNOFF_CONFIG = signoff/wve.toml
 SIGNOFF_OUT = build/signoff
@@ -215,3 +216,20 @@ signoff:
 	$(MAKE) clock-report-bad || status=1; \
 	$(MAKE) handoff || status=1; \
 	exit $$status
+
+# Start-state runs of the respin's routed netlist (random and all-ones flops), with the patched testbench's models
+GATESIM_NETLIST ?= build/eco/final/wve.routed.v
+GATESIM_TB = build/eco/src/tb
+
+.PHONY: gatesim-start gatesim-start-base gatesim-start-bad
+
+gatesim-start: eco-src
+	tools/gatesim_start.sh --tb $(GATESIM_TB) $(GATESIM_NETLIST)
+
+# The base revision's routed netlist, where CTRL bit 3 reads 0 and ignores writes
+gatesim-start-base:
+	tools/gatesim_start.sh --base $(ROUTED_NETLIST)
+
+# The NO_LATE_CANCEL flop with its reset pin tied high must fail the run
+gatesim-start-bad: eco-src
+	tools/gatesim_start.sh --tb $(GATESIM_TB) --case tests/cases/gatesim_bad_reset_tied.py $(GATESIM_NETLIST)

@@ -36,13 +36,32 @@ proc finish {} {
   exit [expr {$failed ? 1 : 0}]
 }
 
-# Read the final database
+# Read the final database, or a DEF with its LEF files
 if {![info exists ::env(MAP_DESIGN)] || ![file exists $::env(MAP_DESIGN)]} {
   report 0 input "MAP_DESIGN is not set or names no file"
   finish
 }
 puts "Reading $::env(MAP_DESIGN)"
-read_db $::env(MAP_DESIGN)
+if {[file extension $::env(MAP_DESIGN)] eq ".def"} {
+  set lefs [expr {[info exists ::env(MAP_LEFS)] ? $::env(MAP_LEFS) : ""}]
+  set absent {}
+  foreach lef $lefs {
+    if {![file exists $lef]} {
+      lappend absent $lef
+    }
+  }
+  if {![llength $lefs] || [llength $absent]} {
+    report 0 input "a DEF needs its LEF files in MAP_LEFS; missing: [listed $absent]"
+    finish
+  }
+  foreach lef $lefs {
+    read_lef $lef
+  }
+  read_def $::env(MAP_DESIGN)
+} else {
+  read_db $::env(MAP_DESIGN)
+}
+set design_path [string map [list "[pwd]/" ""] $::env(MAP_DESIGN)]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
@@ -268,7 +287,8 @@ foreach index [lsort -integer [dict keys $sets]] {
   foreach kind $gate_kinds {
     incr free_gates [expr {[dict exists $free $kind] ? [dict get $free $kind] : 0}]
   }
-  lappend set_rows [list $index $center_x $center_y $cells $free_gates]
+  set status [expr {![dict size $used] ? "free" : (![dict size $free] ? "used" : "partly")}]
+  lappend set_rows [list $index $center_x $center_y $cells $free_gates $status]
 }
 # Find gaps in the set numbering
 set missing {}
@@ -337,14 +357,27 @@ set buckets [dict create]
 set free_buckets [dict create]
 set all_centers {}
 set free_centers {}
+set free_kinds [dict create]
+foreach kind $kinds {
+  set kind_buckets($kind) [dict create]
+  set kind_centers($kind) {}
+}
 foreach row $set_rows {
-  lassign $row index x y - free_gates
+  lassign $row index x y cells free_gates
   set key "[expr {int($x / $spare_reach)}],[expr {int($y / $spare_reach)}]"
   dict lappend buckets $key [list $index $x $y]
   lappend all_centers [list $index $x $y]
   if {$free_gates > 0} {
     dict lappend free_buckets $key [list $index $x $y]
     lappend free_centers [list $index $x $y]
+  }
+  dict set free_kinds $index {}
+  foreach kind $kinds cell $cells {
+    if {[lindex $cell 0] > 0} {
+      dict lappend kind_buckets($kind) $key [list $index $x $y]
+      lappend kind_centers($kind) [list $index $x $y]
+      dict lappend free_kinds $index $kind
+    }
   }
 }
 proc nearest_set {x y buckets centers reach} {
@@ -380,6 +413,9 @@ proc nearest_set {x y buckets centers reach} {
 set beyond 0
 set farthest [list 0.0 "" 0 0 ""]
 set farthest_free [list 0.0 "" 0 0 ""]
+foreach kind $kinds {
+  set farthest_kind($kind) [list 0.0 "" 0 0 ""]
+}
 foreach inst $logic {
   lassign [box $inst] x0 y0 x1 y1
   set x [expr {($x0 + $x1) / 2}]
@@ -391,6 +427,20 @@ foreach inst $logic {
   if {$distance > [lindex $farthest 0]} {
     set farthest [list $distance [$inst getName] $x $y $index]
   }
+
+  # The nearest set is also the nearest free spare of each kind that it still has free
+  set nearest_free [dict get $free_kinds $index]
+  foreach kind $kinds {
+    if {$kind in $nearest_free} {
+      set kind_nearest [list $distance $index]
+    } else {
+      set kind_nearest [nearest_set $x $y $kind_buckets($kind) $kind_centers($kind) $spare_reach]
+    }
+    if {[lindex $kind_nearest 0] > [lindex $farthest_kind($kind) 0]} {
+      set farthest_kind($kind) [list [lindex $kind_nearest 0] [$inst getName] $x $y [lindex $kind_nearest 1]]
+    }
+  }
+
   lassign [nearest_set $x $y $free_buckets $free_centers $spare_reach] distance index
   if {$distance > [lindex $farthest_free 0]} {
     set farthest_free [list $distance [$inst getName] $x $y $index]
@@ -433,8 +483,18 @@ foreach kind $kinds {
   incr used_total $used_count
 }
 lappend summary "Spares free/used: $free_total/$used_total ([join $by_kind {, }])"
+set status_counts [dict create free 0 partly 0 used 0]
+foreach row $set_rows {
+  dict incr status_counts [lindex $row 5]
+}
+lappend summary [format "Set status: %d free, %d partly used, %d used" \
+  [dict get $status_counts free] [dict get $status_counts partly] [dict get $status_counts used]]
 lappend summary [format "Reach: farthest logic cell %s; from a set with a free gate %s" \
   [describe $farthest] [describe $farthest_free]]
+foreach kind $kinds {
+  set kind_reach [expr {[lindex $farthest_kind($kind) 4] eq "" ? "none left" : [describe $farthest_kind($kind)]}]
+  lappend summary "Reach to a free $kind: $kind_reach"
+}
 lappend summary [format "Share: %.2f%%, %.0f um2 of spares over %.0f um2 of logic (%d cells, %d of them antenna diodes) and spares" \
   $share $spare_area [expr {$logic_area + $spare_area}] [llength $logic] $antenna_count]
 lappend summary "Fill, decap, tap cells and macros are left out of the share and of the reach."
@@ -445,16 +505,17 @@ foreach line $summary {
 # Write the table
 if {[info exists ::env(MAP_TABLE)] && $::env(MAP_TABLE) ne ""} {
   set table [open $::env(MAP_TABLE) w]
-  puts $table "# Generated by scripts/spare_map.tcl from [file tail $::env(MAP_DESIGN)]; do not edit."
-  puts $table "# x, y: centre of the set (middle of its cells), um. Counts by kind: free/used."
+  puts $table "# Generated by scripts/spare_map.tcl from $design_path; do not edit."
+  puts $table "# x, y: centre of the set (middle of its cells), um. Counts by kind: free/used. Status: free, partly"
+  puts $table "# (partly used) or used. A cell is used when an input has left the set's tie net or its output drives a load."
   foreach line $summary {
     puts $table "# $line"
   }
-  puts $table [string trimright [format "%-5s %8s %8s  %-8s %s" set x y location [join [lmap kind $kinds {format %-5s $kind}] " "]]]
+  puts $table [format "%-5s %8s %8s  %-8s %s status" set x y location [join [lmap kind $kinds {format %-5s $kind}] " "]]
   foreach row $set_rows {
-    lassign $row index x y cells - location
+    lassign $row index x y cells - status location
     set columns [lmap cell $cells {format %-5s [join $cell /]}]
-    puts $table [string trimright [format "%-5s %8.1f %8.1f  %-8s %s" $index $x $y $location [join $columns " "]]]
+    puts $table [format "%-5s %8.1f %8.1f  %-8s %s %s" $index $x $y $location [join $columns " "] $status]
   }
   close $table
   puts "Wrote $::env(MAP_TABLE)"
@@ -469,7 +530,7 @@ if {[info exists ::env(MAP_SVG)] && $::env(MAP_SVG) ne ""} {
   set die_height [expr {[um [$die yMax]] - $die_y0}]
   set width 800
   set scale [expr {($width - 20) / $die_width}]
-  set height [expr {int(ceil($die_height * $scale)) + 50}]
+  set height [expr {int(ceil($die_height * $scale)) + 66}]
   set svg [open $::env(MAP_SVG) w]
   puts $svg "<svg xmlns=\"http://www.w3.org/2000/svg\" width=\"$width\" height=\"$height\">"
   puts $svg "<rect x=\"0\" y=\"0\" width=\"$width\" height=\"$height\" fill=\"white\"/>"
@@ -505,29 +566,26 @@ if {[info exists ::env(MAP_SVG)] && $::env(MAP_SVG) ne ""} {
   # Draw one marker a set, coloured by use
   set colours [dict create free "#1f9e3a" partly "#e89a1c" used "#d0312d"]
   foreach row $set_rows {
-    lassign $row index x y cells
-    set free_count 0
-    set used_count 0
-    foreach cell $cells {
-      incr free_count [lindex $cell 0]
-      incr used_count [lindex $cell 1]
-    }
-    set state [expr {$used_count == 0 ? "free" : ($free_count == 0 ? "used" : "partly")}]
+    lassign $row index x y - - status location
     lassign [point $x $y] cx cy
-    puts $svg [marker [lindex $row end] $cx $cy [dict get $colours $state]]
+    puts $svg [marker $location $cx $cy [dict get $colours $status]]
   }
-  # Draw the legend: colour by use, shape by location
-  set legend_y [expr {$height - 18}]
+  # Draw the legend: colour by use, with the count of sets, and shape by location
+  set legend_y [expr {$height - 34}]
   set legend_x 10
-  foreach {location colour label} [list grid [dict get $colours free] free grid [dict get $colours partly] "partly used" \
-      grid [dict get $colours used] used grid "#777777" grid channel "#777777" channel added "#777777" added] {
+  foreach {location colour label} [list grid [dict get $colours free] "free [dict get $status_counts free]" \
+      grid [dict get $colours partly] "partly used [dict get $status_counts partly]" \
+      grid [dict get $colours used] "used [dict get $status_counts used]" \
+      grid "#777777" grid channel "#777777" channel added "#777777" added] {
     puts $svg [marker $location [expr {$legend_x + 5}] $legend_y $colour]
     puts $svg [format "<text x=\"%d\" y=\"%d\" font-family=\"DejaVu Sans\" font-size=\"12\">%s</text>" \
       [expr {$legend_x + 14}] [expr {$legend_y + 4}] $label]
-    incr legend_x [expr {$label eq "partly used" ? 110 : 80}]
+    incr legend_x [expr {max(80, 24 + 7 * [string length $label])}]
   }
   puts $svg [format "<text x=\"%d\" y=\"%d\" font-family=\"DejaVu Sans\" font-size=\"12\">%d spare sets, macros in grey</text>" \
     [expr {$legend_x + 20}] [expr {$legend_y + 4}] [llength $set_rows]]
+  puts $svg [format "<text x=\"10\" y=\"%d\" font-family=\"DejaVu Sans\" font-size=\"12\">Drawn by scripts/spare_map.tcl from %s</text>" \
+    [expr {$height - 8}] $design_path]
   puts $svg "</svg>"
   close $svg
   puts "Wrote $::env(MAP_SVG)"
