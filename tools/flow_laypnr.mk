@@ -20,7 +20,7 @@ FLOW_MAKE = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FLOW_CONFIG) WORK_H
 FLOW_TO_DEF = DEF_FROM=$(FLOW_RESULTS)/$(1).odb DEF_TO=$(FLOW_WORK)/def/$(1).def $(FLOW_OPENROAD) -exit -no_splash tools/flow_def.tcl
 
 .PHONY: flow-netlist flow-floorplan flow-place flow-cts flow-grt flow-route flow-final flow-picture check-floorplan \
-	check-floorplan-bad check-gds-bad spare-map spare-map-bad handoff late-change-reach late-change-reach-bad
+	check-floorplan-bad check-gds-bad spare-map spare-map-bad spare-map-eco spare-map-eco-bad handoff late-change-reach late-change-reach-bad
 
 flow-netlist: $(FLOW_NETLIST) $(FLOW_SDC)
 	mkdir -p $(FLOW_RESULTS) $(FLOW_WORK)/def
@@ -118,6 +118,35 @@ spare-map-bad:
 	    echo "$$case: fails on $$item, as it must"; \
 	  else echo "$$case: exit $$code, no FAIL on $$item"; status=1; fi; \
 	done; exit $$status
+
+# Spare-cell map of the respin: sets free, partly used or used, and the reach of the free spares left. The
+# respin keeps the base's placement, so the base's placement log still numbers the sets.
+ECO_DB ?= build/eco/final/wve.def
+SPARE_ECO_WORK = build/spare_map_eco
+SPARE_MAP_LEFS = $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef \
+	$(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef $(wildcard $(FLOW_VIEWS)/*.lef)
+SPARE_MAP_ECO_RUN = MAP_LEFS="$(SPARE_MAP_LEFS)" MAP_PLACE_LOG=$(FLOW_WORK)/logs/sky130hd/wve/base/3_1_place_gp_skip_io.log \
+	$(FLOW_OPENROAD) -threads 2 -exit -no_splash scripts/spare_map.tcl
+
+spare-map-eco:
+	mkdir -p $(SPARE_ECO_WORK)
+	MAP_DESIGN=$(ECO_DB) MAP_TABLE=$(SPARE_ECO_WORK)/spare_map_respin.txt MAP_SVG=$(SPARE_ECO_WORK)/spare_map_respin.svg \
+	  $(SPARE_MAP_ECO_RUN) | tee $(SPARE_ECO_WORK)/spare_map_respin.log; exit $${PIPESTATUS[0]}
+	cp $(SPARE_ECO_WORK)/spare_map_respin.txt doc/spare_map_respin.txt
+	convert $(SPARE_ECO_WORK)/spare_map_respin.svg PNG8:doc/spare_map_respin.png
+
+# A copy of the base with one spare gate input on a logic net must show that set, and no other, partly used
+spare-map-eco-bad:
+	mkdir -p $(SPARE_ECO_WORK)
+	BAD_FROM=$(FLOW_RESULTS)/6_final.odb BAD_TO=$(SPARE_ECO_WORK)/bad_input.odb $(FLOW_OPENROAD) -threads 2 -exit -no_splash \
+	  tests/cases/spare_map_eco_bad_input.tcl > $(SPARE_ECO_WORK)/bad_input_copy.log 2>&1 || { cat $(SPARE_ECO_WORK)/bad_input_copy.log; exit 1; }
+	@grep "^Connected" $(SPARE_ECO_WORK)/bad_input_copy.log
+	@expected="$$(sed -n 's/^set spare_set \([0-9]*\)$$/\1/p' tests/cases/spare_map_eco_bad_input.tcl) partly"; \
+	MAP_DESIGN=$(SPARE_ECO_WORK)/bad_input.odb MAP_TABLE=$(SPARE_ECO_WORK)/bad_input.txt $(SPARE_MAP_ECO_RUN) \
+	  > $(SPARE_ECO_WORK)/bad_input.log 2>&1 || { grep "^FAIL" $(SPARE_ECO_WORK)/bad_input.log; echo "bad_input: the map failed"; exit 1; }; \
+	found="$$(awk '!/^#/ && $$1 != "set" && $$NF != "free" {print $$1, $$NF}' $(SPARE_ECO_WORK)/bad_input.txt | xargs)"; \
+	if [ "$$found" = "$$expected" ]; then echo "bad_input: set $$expected used, every other set free, as it must"; \
+	else echo "bad_input: sets not free: $${found:-none}; expected $$expected only"; exit 1; fi
 
 # Hand-off views: LEF, netlist and SDC once, and a Liberty model and SPEF for each corner, each corner in a
 # session of its own so that no corner's delays leak into another's model, with the kit's maximum, nominal
