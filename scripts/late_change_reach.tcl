@@ -92,6 +92,11 @@ proc buffer_kind {inst} {
 proc is_scan_pin {iterm} {
   return [expr {[[$iterm getMTerm] getName] in {SCD SCE}}]
 }
+
+# Antenna diodes that repair hung on a net load it without reading it
+proc is_diode_pin {iterm} {
+  return [string match *__diode_* [[[$iterm getInst] getMaster] getName]]
+}
 proc plain {name} {
   return [string map {\\ {}} $name]
 }
@@ -192,7 +197,7 @@ proc branch_has_scan {iterm} {
 proc logic_loads {net parity} {
   set loads {}
   foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal] || [is_scan_pin $iterm]} {
+    if {![$iterm isInputSignal] || [is_scan_pin $iterm] || [is_diode_pin $iterm]} {
       continue
     }
     set inst [$iterm getInst]
@@ -445,7 +450,7 @@ proc inverter_gates {inverted} {
 proc forward_loads {net} {
   set pins {}
   foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} {
+    if {![$iterm isInputSignal] || [is_diode_pin $iterm]} {
       continue
     }
     set inst [$iterm getInst]
