@@ -62,19 +62,16 @@
     "plusargs": [
       "+test=workload",
       "+test=reads",
-      "+test=cancel",
+      "+test=cancel +then=late_cancel",
       "+test=ordering",
-      "+test=storm",
+      "+test=storm +then=late_storm",
       "+test=limits",
       "+test=resets",
-      "+test=registers",
+      "+test=registers +then=equal_cost",
       "+test=mixed +seed=11 +rd_lat=8 +pulse_time=40",
       "+test=mixed +seed=23 +rd_lat=2 +pulse_time=20",
       "+test=words",
-      "+test=entries",
-      "+test=equal_cost",
-      "+test=late_cancel",
-      "+test=late_storm"
+      "+test=entries"
     ],
     "timescale": "1ns/1ps"
   },
