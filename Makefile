@@ -5,6 +5,7 @@ export TMPDIR ?= /tmp
 
 include tools/flow.mk
 include tools/flow_laypnr.mk
+include tools/flow_eco.mk
 include scripts/xor.mk
 
 SIGNOFF_CONFIG = signoff/wve.toml

@@ -96,5 +96,23 @@ with exit 2 and 1,015 registers without a partner. The rebuilt base's own
 ``eqcheck-routed`` ends the same way (1,016), so that base must be proven
 first.
 
+The sign-off command's frozen and equivalence checks were run on
+``build/eco/final`` (``signoff run signoff/wve_eco.toml --only frozen,equiv``,
+``build/signoff/eco_try_frozen``). The equivalence check passed (6 of 6
+items, 126 s). The frozen check passed on cells, placement, pins and the
+clock tree but failed on li1::
+
+   fail layer/li1: 139 changes: _003919_ (L1M1_PR new at 2412.93 1242.19),
+   _004386_ (L1M1_PR new at 2990.28 724.03), _005630_ (L1M1_PR gone from
+   2071.61 1178.95) ...
+
+These are li1-to-met1 vias. Each new or moved pin connection needs one, and
+its li1 shape is the size of the mcon cut and lies inside the cell's pin.
+The DEF has 205 via places that the base lacks and 132 that it had, some
+of them only moved within their pin. The layer XOR of the two GDS files
+(``scripts/gds_xor.py``, 539 s, ``build/eco_try/xor/gds_xor.txt``) finds no
+difference on li1 or any layer below it, and none in the cell placements.
+It differs only on mcon, met1 to met4, the vias and the met2 to met4 fill.
+
 Not run: shift-mode timing, the scan flush of the respin netlist, and the
 full sign-off. No scan pin was moved.
