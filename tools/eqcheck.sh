@@ -84,6 +84,13 @@ for port in ports:
 open(target, 'w').write(text)
 PY
 
+# Merge the layout's clock gate copies back into their gates once their clock, enable and scan enable are
+# shown to be the gates' own, because the checker pairs no register behind a copied gate
+if [ "${MERGE_GATE_COPIES:-0}" = 1 ]; then
+    python3 "$tools/../scripts/merge_gate_copies.py" "$work/in/$top.net.v" "$work/in/$top.merged.v"
+    mv "$work/in/$top.merged.v" "$work/in/$top.net.v"
+fi
+
 # Plant a fault on request, to see the check fail: the middle AND2 of the netlist becomes an OR2, away
 # from the reset and clock logic, whose faults leave the checker without an answer
 if [ "${FAULT:-0}" = 1 ]; then

@@ -50,5 +50,5 @@ ROUTED_DB ?= build/flow/results/sky130hd/wve/base/5_route.odb
 ROUTED_NETLIST = build/flow/final/wve.routed.v
 ROUTED_NETLIST_CMD = mkdir -p build/flow/final && NETLIST_FROM=$(ROUTED_DB) NETLIST_TO=$(ROUTED_NETLIST) \
 	$(LAYPNR) -exit -no_splash tools/flow_netlist.tcl
-EQCHECK_ROUTED_CMD = TOP=$(TOP) LANES=$(NUM_LANES) VIEWS=$(VIEWS_DIR) THREADS=$(SYNTH_THREADS) \
+EQCHECK_ROUTED_CMD = MERGE_GATE_COPIES=1 TOP=$(TOP) LANES=$(NUM_LANES) VIEWS=$(VIEWS_DIR) THREADS=$(SYNTH_THREADS) \
 	tools/eqcheck.sh $(ROUTED_NETLIST) $(SYNTH_DIR)/stages build/flow/eqcheck $(RTL_FILES)
