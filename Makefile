@@ -9,9 +9,11 @@ include tools/flow_eco.mk
 include scripts/xor.mk
 
 SIGNOFF_CONFIG = signoff/wve.toml
+SIGNOFF_ECO_CONFIG = signoff/wve_eco.toml
 SIGNOFF_OUT = build/signoff
+SIGNOFF_FLAGS ?=
 
-.PHONY: all lint unit views synth synth-hier synth-timing eqcheck eqcheck-fault bench mutants early check-flow check-flow-bad check-model ci signoff eqcheck-routed scan-flush scan-flush-bad four-state four-state-bad bench-inject clock-report clock-report-bad
+.PHONY: all lint unit views synth synth-hier synth-timing eqcheck eqcheck-fault bench mutants early check-flow check-flow-bad check-model ci signoff eqcheck-routed gate-copy-merge-bad scan-flush scan-flush-bad four-state four-state-bad bench-inject clock-report clock-report-bad
 
 all: synth
 
@@ -90,6 +92,14 @@ ci:
 	$(MAKE) four-state
 	$(MAKE) four-state-bad
 	$(MAKE) bench-inject
+	@echo "ci: respin testbench on the patched copy, with its bad cases"
+	$(MAKE) eco-src
+	signoff run $(SIGNOFF_ECO_CONFIG) --only lock,design,bench --out $(SIGNOFF_OUT)/ci-eco-bench
+	$(MAKE) eco-src-bad
+	$(MAKE) eco-bench-bad
+	$(MAKE) eco-model-bad
+	@echo "ci: layer XOR on small layouts"
+	$(MAKE) gds-xor-bad
 	@echo "ci: synthesis and equivalence"
 	$(MAKE) synth
 	$(MAKE) eqcheck
@@ -108,6 +118,7 @@ ci:
 	$(MAKE) late-change-reach-bad
 	@echo "ci: routed netlist against the RTL"
 	$(MAKE) eqcheck-routed
+	$(MAKE) gate-copy-merge-bad
 	@echo "ci: scan shift through every chain"
 	$(MAKE) scan-flush
 	$(MAKE) scan-flush-bad
@@ -116,6 +127,15 @@ ci:
 eqcheck-routed:
 	$(ROUTED_NETLIST_CMD)
 	$(EQCHECK_ROUTED_CMD)
+
+# A clock gate copy with another gate's enable must stop the merge before the routed equivalence check
+gate-copy-merge-bad:
+	@mkdir -p build/flow/eqcheck_bad; \
+	python3 tests/cases/gate_copy_bad_enable.py $(ROUTED_NETLIST) build/flow/eqcheck_bad/bad_copy.v || exit 1; \
+	python3 scripts/merge_gate_copies.py build/flow/eqcheck_bad/bad_copy.v build/flow/eqcheck_bad/merged.v \
+	  > build/flow/eqcheck_bad/merge.log 2>&1; code=$$?; cat build/flow/eqcheck_bad/merge.log; \
+	if [ $$code -ne 0 ] && grep -q "^FAIL copy: .* GATE:" build/flow/eqcheck_bad/merge.log; then \
+	  echo "gate copy with another enable: refused, as it must be"; else echo "gate copy with another enable: exit $$code, not refused"; exit 1; fi
 
 # Scan shift through every chain of the routed netlist
 scan-flush:
@@ -199,24 +219,51 @@ clock-report-bad:
 	  echo "estimate without global routes: fails, as it must"; else echo "estimate without global routes: exit $$code, no FAIL"; status=1; fi; \
 	exit $$status
 
-# Whole sign-off from a clean build, with the project's own scripts; outside CI
+# Whole sign-off of both revisions from a clean build, with the project's own scripts; outside CI. The
+# base is built first, since the respin is made on its routed database. Every later step runs even when
+# one before it failed, and the target fails at the end if any did. A step writes its name to the list of
+# failures rather than ending the recipe, and each step has a line of its own, so that make -n prints the
+# sign-off runs instead of starting them.
+SIGNOFF_FAILED = $(SIGNOFF_OUT)/failed_steps.txt
+
 signoff:
 	$(MAKE) synth
 	$(MAKE) flow-final
-	status=0; \
-	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/full || status=1; \
-	$(MAKE) four-state || status=1; \
-	$(MAKE) check-floorplan || status=1; \
-	$(MAKE) check-flow || status=1; \
-	$(MAKE) scan-flush || status=1; \
-	$(MAKE) flow-picture || status=1; \
-	$(MAKE) spare-map || status=1; \
-	$(MAKE) spare-map-bad || status=1; \
-	$(MAKE) late-change-reach || status=1; \
-	$(MAKE) clock-report || status=1; \
-	$(MAKE) clock-report-bad || status=1; \
-	$(MAKE) handoff || status=1; \
-	exit $$status
+	mkdir -p $(SIGNOFF_OUT)
+	rm -f $(SIGNOFF_FAILED)
+
+# Base
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/full || echo "signoff run $(SIGNOFF_CONFIG)" >> $(SIGNOFF_FAILED)
+	$(MAKE) four-state || echo four-state >> $(SIGNOFF_FAILED)
+	$(MAKE) check-floorplan || echo check-floorplan >> $(SIGNOFF_FAILED)
+	$(MAKE) check-flow || echo check-flow >> $(SIGNOFF_FAILED)
+	$(MAKE) scan-flush || echo scan-flush >> $(SIGNOFF_FAILED)
+	$(MAKE) flow-picture || echo flow-picture >> $(SIGNOFF_FAILED)
+	$(MAKE) spare-map || echo spare-map >> $(SIGNOFF_FAILED)
+	$(MAKE) spare-map-bad || echo spare-map-bad >> $(SIGNOFF_FAILED)
+	$(MAKE) late-change-reach || echo late-change-reach >> $(SIGNOFF_FAILED)
+	$(MAKE) clock-report || echo clock-report >> $(SIGNOFF_FAILED)
+	$(MAKE) clock-report-bad || echo clock-report-bad >> $(SIGNOFF_FAILED)
+	$(MAKE) handoff || echo handoff >> $(SIGNOFF_FAILED)
+
+# Respin; the copy, synthesis and equivalence go in one call so that the synthesis runs once
+	$(MAKE) eco-src eco-synth eco-eqcheck || echo "eco-src eco-synth eco-eqcheck" >> $(SIGNOFF_FAILED)
+	$(MAKE) eco-layout || echo eco-layout >> $(SIGNOFF_FAILED)
+	$(MAKE) eco-report || echo eco-report >> $(SIGNOFF_FAILED)
+	signoff run $(SIGNOFF_ECO_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/eco_full || echo "signoff run $(SIGNOFF_ECO_CONFIG)" >> $(SIGNOFF_FAILED)
+	$(MAKE) gds-xor || echo gds-xor >> $(SIGNOFF_FAILED)
+	$(MAKE) gds-xor-bad || echo gds-xor-bad >> $(SIGNOFF_FAILED)
+	$(MAKE) spare-map-eco || echo spare-map-eco >> $(SIGNOFF_FAILED)
+	$(MAKE) spare-map-eco-bad || echo spare-map-eco-bad >> $(SIGNOFF_FAILED)
+	$(MAKE) eco-map-bad || echo eco-map-bad >> $(SIGNOFF_FAILED)
+	$(MAKE) gatesim-start || echo gatesim-start >> $(SIGNOFF_FAILED)
+	$(MAKE) gatesim-start-bad || echo gatesim-start-bad >> $(SIGNOFF_FAILED)
+	$(MAKE) eco-eqcheck-routed || echo eco-eqcheck-routed >> $(SIGNOFF_FAILED)
+	$(MAKE) handoff-eco || echo handoff-eco >> $(SIGNOFF_FAILED)
+
+# Report the failed steps
+	@if [ -s $(SIGNOFF_FAILED) ]; then echo "signoff: failed steps:"; sed 's/^/  /' $(SIGNOFF_FAILED); exit 1; fi
+	@echo "signoff: every step passed"
 
 # Start-state runs of the respin's routed netlist (random and all-ones flops), with the patched testbench's models
 GATESIM_NETLIST ?= build/eco/final/wve.routed.v
