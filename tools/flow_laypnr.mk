@@ -20,7 +20,8 @@ FLOW_MAKE = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FLOW_CONFIG) WORK_H
 FLOW_TO_DEF = DEF_FROM=$(FLOW_RESULTS)/$(1).odb DEF_TO=$(FLOW_WORK)/def/$(1).def $(FLOW_OPENROAD) -exit -no_splash tools/flow_def.tcl
 
 .PHONY: flow-netlist flow-floorplan flow-place flow-cts flow-grt flow-route flow-final flow-picture check-floorplan \
-	check-floorplan-bad check-gds-bad spare-map spare-map-bad spare-map-eco spare-map-eco-bad handoff late-change-reach late-change-reach-bad
+	check-floorplan-bad check-gds-bad spare-map spare-map-bad spare-map-eco spare-map-eco-bad handoff handoff-eco late-change-reach \
+	late-change-reach-bad
 
 flow-netlist: $(FLOW_NETLIST) $(FLOW_SDC)
 	mkdir -p $(FLOW_RESULTS) $(FLOW_WORK)/def
@@ -150,27 +151,54 @@ spare-map-eco-bad:
 
 # Hand-off views: LEF, netlist and SDC once, and a Liberty model and SPEF for each corner, each corner in a
 # session of its own so that no corner's delays leak into another's model, with the kit's maximum, nominal
-# and minimum extraction rules at the slow, typical and fast corners
-HANDOFF_DIR = $(CURDIR)/build/handoff
+# and minimum extraction rules at the slow, typical and fast corners. The database, GDS and folder default
+# to the base's finished layout. The checksums of the database and GDS are kept in database.txt, and the
+# run fails if either changes while it reads them.
+HANDOFF_DIR ?= $(CURDIR)/build/handoff
+HANDOFF_DB ?= $(FLOW_RESULTS)/6_final.odb
+HANDOFF_GDS ?= $(FLOW_FINAL)/wve.gds
 HANDOFF_CORNERS = ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 HANDOFF_SRAM_LIBS = $(wildcard $(FLOW_VIEWS)/*.lib)
 HANDOFF_RC_DIR = $(PDK_ROOT)/sky130A/libs.tech/openlane
 
 handoff:
-	test -f $(FLOW_RESULTS)/6_final.odb && test -f $(FLOW_FINAL)/wve.gds || { echo "handoff: run flow-final first"; exit 1; }
+	test -f $(HANDOFF_DB) && test -f $(HANDOFF_GDS) || { echo "handoff: no $(HANDOFF_DB) or $(HANDOFF_GDS), build the layout first"; exit 1; }
 	mkdir -p $(HANDOFF_DIR)
+	rm -f $(HANDOFF_DIR)/database.txt
+	sha256sum $(HANDOFF_DB) $(HANDOFF_GDS) > $(HANDOFF_DIR)/database.start
 	grep -v set_driving_cell $(FLOW_SDC) > $(HANDOFF_DIR)/wve_func_views.sdc
-	cp $(FLOW_FINAL)/wve.gds $(HANDOFF_DIR)/wve.gds
+	cp $(HANDOFF_GDS) $(HANDOFF_DIR)/wve.gds
 	first=1; for corner in $(HANDOFF_CORNERS); do \
 	  case $$corner in ss*) rc=max;; tt*) rc=nom;; *) rc=min;; esac; \
 	  HANDOFF_OUT=$(HANDOFF_DIR) HANDOFF_CORNER=$$corner HANDOFF_FIRST=$$first \
 	  HANDOFF_CELL_LIB=$(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__$$corner.lib \
-	  HANDOFF_MACRO_LIBS="$(HANDOFF_SRAM_LIBS)" HANDOFF_DB=$(FLOW_RESULTS)/6_final.odb \
+	  HANDOFF_MACRO_LIBS="$(HANDOFF_SRAM_LIBS)" HANDOFF_DB=$(HANDOFF_DB) \
 	  HANDOFF_SDC=$(HANDOFF_DIR)/wve_func_views.sdc HANDOFF_RC_RULES=$(HANDOFF_RC_DIR)/rules.openrcx.sky130A.$$rc.calibre \
 	  $(FLOW_OPENROAD) -threads 8 -exit -no_splash tools/handoff.tcl > $(HANDOFF_DIR)/$$corner.log 2>&1 \
 	    || { tail -20 $(HANDOFF_DIR)/$$corner.log; exit 1; }; \
 	  first=0; done
+	sha256sum $(HANDOFF_DB) $(HANDOFF_GDS) | cmp -s - $(HANDOFF_DIR)/database.start \
+	  || { echo "handoff: $(HANDOFF_DB) or $(HANDOFF_GDS) changed during the run, so the views mix two layouts"; exit 1; }
+	mv $(HANDOFF_DIR)/database.start $(HANDOFF_DIR)/database.txt
 	ls -l $(HANDOFF_DIR)
+
+# Hand-off views of the respin, from the ECO's routed and filled database and its GDS. The respin keeps the
+# base's outline, pins and LEF, so its LEF is compared with that of the base's views, which must have been
+# written from the database that the respin was made on.
+HANDOFF_ECO_DIR = $(CURDIR)/build/handoff_eco
+
+handoff-eco:
+	@test -f $(HANDOFF_DIR)/wve.lef && test -f $(HANDOFF_DIR)/database.txt \
+	  || { echo "handoff-eco: no base views in $(HANDOFF_DIR), run make handoff first"; exit 1; }
+	@base_sum=$$(sha256sum < $(ECO_BASE_DB) | cut -c1-64); \
+	if [ "$$(head -1 $(HANDOFF_DIR)/database.txt | cut -c1-64)" != "$$base_sum" ]; then \
+	  echo "handoff-eco: the base views in $(HANDOFF_DIR) are not of $(ECO_BASE_DB), run make handoff first"; exit 1; fi
+	$(MAKE) --no-print-directory handoff HANDOFF_DIR=$(HANDOFF_ECO_DIR) \
+	  HANDOFF_DB=$(CURDIR)/$(ECO_FLOW)/2_route.odb HANDOFF_GDS=$(CURDIR)/$(ECO_FINAL)/wve.gds
+	@if cmp -s $(HANDOFF_DIR)/wve.lef $(HANDOFF_ECO_DIR)/wve.lef; then \
+	  echo "handoff-eco: wve.lef of the respin is the same as the base's ($(HANDOFF_DIR)/wve.lef)"; \
+	else diff $(HANDOFF_DIR)/wve.lef $(HANDOFF_ECO_DIR)/wve.lef | head -20; \
+	  echo "handoff-eco: wve.lef of the respin differs from the base's"; exit 1; fi
 
 # Clock report on a database of the flow (or a DEF, with the LEFs), in one session of two threads for each
 # mode and corner. The estimate at global route takes the flow's own wire values.

@@ -1,4 +1,4 @@
-# Hand-off views of the final layout, one corner a session
+# Hand-off views of a finished layout, one corner a session
 
 set out $::env(HANDOFF_OUT)
 set corner $::env(HANDOFF_CORNER)
@@ -10,6 +10,7 @@ foreach lib $::env(HANDOFF_MACRO_LIBS) {
   read_liberty $lib
 }
 read_db $::env(HANDOFF_DB)
+puts "Hand-off: $corner from $::env(HANDOFF_DB)"
 
 # Read the constraints with the tree built; the copy has no driving cells, which would add the slow library's
 # input buffer to every arc of the model
