@@ -238,7 +238,7 @@ foreach word $words {
     [dict size $ends] coded bits"
 
   # Choose a MUX2 beside the compare, and an inverter on fo where the net holds the complement. The
-  # long wire, if any, is then the one from fo, whose register is loaded a stage earlier.
+  # inverter stands by the fo register, so that it and not the register drives the long wire.
   set cut [move_points $inv_net $moves]
   lassign [pick $free mux2 [list $cut [net_points $eq_nets]]] free mux span
   if {$mux eq ""} {
@@ -246,7 +246,7 @@ foreach word $words {
   }
   record $part "MUX2 (S eq, A0 inv, A1 fo)" $mux $span
   if {$parity} {
-    lassign [pick $free inv [list [net_points $fo_nets] [list [inst_xy $mux]]]] free inverter span
+    lassign [pick $free inv [list [list [pin_xy [driver [lindex $fo_nets 0]]]]]] free inverter span
     if {$inverter eq ""} {
       eco_fail "$part: no free inverter"
     }
@@ -392,7 +392,9 @@ if {![llength $lanes]} {
   eco_fail "no lane: no register g_lane\[0\].u_ctrl.replay"
 }
 
-set reach 150.0
+# A NAND2 list up to 400 um away is still faster than the MUX2 list, whose four select pins in a row cost
+# 3 ns at ss
+set reach 400.0
 
 # Gate lists, with each gate's pins by role (iteration bits, replay, the new bit, or the output of an
 # earlier gate by its place in the list) and the pins that it stands near. The gate that takes replay stands
@@ -510,6 +512,101 @@ foreach lane $lanes {
     ([join [lmap move $moves { pin_name [lindex $move 0] }] {, }]), [llength $stays] stay, farthest spare [format %.1f $worst] um"
   lappend paths [list $part [db_pin [driver $replay_net]] [db_pin [output_pin [lindex $picks end 0]]] [dict keys $ends]]
 }
+
+# Buffer the control bit to its far loads. One flop drives gates at every lane and the read data, up to
+# 400 um apart, which is past the flop's capacitance limit at the slow corner. Loads near the flop stay
+# on it; the others form groups within 300 um (ECO_BIT_GROUP), and each group takes a spare buffer by
+# the flop, which drives the group's long wire.
+set part "B bit buffers"
+set flop_xy [inst_xy $flop]
+set group_reach [expr {[info exists ::env(ECO_BIT_GROUP)] ? $::env(ECO_BIT_GROUP) : 300.0}]
+set far_loads {}
+foreach iterm [$bit_net getITerms] {
+  if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] in {SCD SCE}
+      || [distance [pin_xy $iterm] $flop_xy] <= 50.0} {
+    continue
+  }
+  lappend far_loads [list $iterm [pin_xy $iterm]]
+}
+set buffers 0
+while {[llength $far_loads]} {
+  set far_loads [lsort -real -decreasing -command {apply {{a b} {
+    expr {[distance [lindex $a 1] $::flop_xy] < [distance [lindex $b 1] $::flop_xy] ? -1 : 1}}}} $far_loads]
+  set seed [lindex $far_loads 0 1]
+  set group {}
+  set rest {}
+  foreach load $far_loads {
+    lassign $load iterm xy
+    if {abs([lindex $xy 0] - [lindex $seed 0]) + abs([lindex $xy 1] - [lindex $seed 1]) <= $group_reach} {
+      lappend group $iterm
+    } else {
+      lappend rest $load
+    }
+  }
+  set far_loads $rest
+  lassign [pick $free buf [list [list $flop_xy]]] free buffer span
+  if {$buffer eq ""} {
+    eco_fail "$part: no free BUF"
+  }
+  set group_net [new_net "eco_no_late_cancel_buf$buffers"]
+  wire_spare $buffer [list A $bit_net]
+  hook [output_pin $buffer] $group_net
+  foreach iterm $group {
+    hook $iterm $group_net
+  }
+  record $part "BUF ([llength $group] loads)" $buffer $span
+  incr buffers
+}
+puts "eco map: $part: $buffers spare buffers drive the loads of the bit beyond 50 um"
+
+# Buffer the other long nets that the changes made. A net that now reaches a spare more than
+# ECO_BUFFER_SPAN um from its driver gets a spare buffer by the driver for its loads beyond 40 um, since
+# the drivers of the compare and flip nets are small cells that miss the slew limit over such a wire.
+set part "B long nets"
+set buffer_span [expr {[info exists ::env(ECO_BUFFER_SPAN)] ? $::env(ECO_BUFFER_SPAN) : 120.0}]
+set long_buffers 0
+foreach name [lsort [dict keys $touched]] {
+  set net [$block findNet $name]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [string match eco_no_late_cancel_buf* $name]} {
+    continue
+  }
+  set source [driver $net]
+  if {$source eq "" || [regexp {^spare_\d+_buf_} [[$source getInst] getName]]} {
+    continue
+  }
+  set source_xy [pin_xy $source]
+  set reaches_spare 0
+  set far {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] in {SCD SCE DIODE}} {
+      continue
+    }
+    set span [distance [pin_xy $iterm] $source_xy]
+    if {$span > $buffer_span && [regexp {^spare_\d+_} [[$iterm getInst] getName]]} {
+      set reaches_spare 1
+    }
+    if {$span > 40.0} {
+      lappend far $iterm
+    }
+  }
+  if {!$reaches_spare} {
+    continue
+  }
+  lassign [pick $free buf [list [list $source_xy]]] free buffer span
+  if {$buffer eq ""} {
+    eco_fail "$part: no free BUF for [plain $name]"
+  }
+  set far_net [new_net "eco_long_buf$long_buffers"]
+  wire_spare $buffer [list A $net]
+  hook [output_pin $buffer] $far_net
+  foreach iterm $far {
+    hook $iterm $far_net
+  }
+  set change [expr {[string match eco_word* $name] || [string match *u_encoder* $name] ? "A" : "B"}]
+  record "$change long nets" "BUF ([plain $name], [llength $far] loads)" $buffer $span
+  incr long_buffers
+}
+puts "eco map: $long_buffers spare buffers on long nets"
 
 # The registered host read to the array cancel, which the change must not lengthen
 set read_starts {}

@@ -83,7 +83,7 @@ foreach inst [$block getInsts] {
 
 # Check the rerouted nets for antennas and put the nearest free spare diode on each that breaks the rule
 set used_diodes {}
-for {set round 1} {$round <= 3} {incr round} {
+for {set round 1} {$round <= 8} {incr round} {
   set wires [wiring]
   set rerouted [lmap {name shape} $wires {
     expr {[dict exists $wires_before $name] && [dict get $wires_before $name] eq $shape ? [continue] : $name} }]
@@ -99,7 +99,24 @@ for {set round 1} {$round <= 3} {incr round} {
   }
   foreach name $violating {
     set net [$block findNet $name]
-    set points [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? [pin_xy $iterm] : [continue]} }]
+
+    # Put the diode by the pins that break the rule, as the antenna report names them
+    check_antennas -net $name -report_file $out_dir/antenna_net.rpt
+    set stream [open $out_dir/antenna_net.rpt]
+    set pin ""
+    set failing {}
+    foreach line [split [read $stream] "\n"] {
+      if {[regexp {^\s*Pin:\s+(\S+)} $line -> pin]} {
+        continue
+      }
+      if {[string match *VIOLATED* $line] && $pin ne ""} {
+        dict set failing $pin 1
+      }
+    }
+    close $stream
+    set points [lmap iterm [$net getITerms] {
+      expr {[$iterm isInputSignal] && (![dict size $failing]
+        || [dict exists $failing "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]) ? [pin_xy $iterm] : [continue]} }]
     set best -1
     set best_span 1e9
     foreach diode $diodes index [lsearch -all $diodes *] {
