@@ -176,6 +176,43 @@ open. Capture runs with scan_en = 0 and scan_mode = 1 at the shift rate,
 and since the crossings between clk and hclk are not timed in test, the
 test program pulses the two clocks in separate capture cycles.
 
+Revisions
+---------
+
+Two revisions of the block ship, and they are interchangeable in the chip:
+the same outline, pins, pin order, supplies, clocks, resets and port
+timing budgets. The respin changes only wiring from mcon upward, and its
+placement and every layer through li1 are the base's (layer comparison of
+the two GDS files, ``make gds-xor``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 38 38
+
+   * - Item
+     - Base
+     - Respin
+   * - CTRL bit 3
+     - reads 0, writes ignored
+     - NO_LATE_CANCEL, reset 0; 1 stops a host read from cancelling a
+       pulse of a line's third or later iteration
+   * - Equal-cost words
+     - coded uninverted
+     - keep their old flip bit (Change A, always on)
+   * - Behaviour after reset
+     - as specified
+     - as the base, apart from the coding of equal-cost words
+   * - Views that differ
+     - 
+     - GDS, netlist, SPEF and Liberty (the changed paths' delays); LEF and
+       SDC are the same
+
+Firmware that never sets CTRL bit 3 sees the same cancel behaviour from
+both revisions. Data already in the array reads back correctly on either
+revision, because every word carries its own flip bit. A test program
+that compares the array's stored cells against the base's coding sees
+different cells for equal-cost words on the respin.
+
 Views
 -----
 
