@@ -120,9 +120,8 @@ until the run that covers it has passed; the state names that run.
        about 3 spare gates a word.
      - first routed run (trial metal-only change), equivalence check of the
        respin netlist against the changed RTL
-     - open (the reach check places both changes on free spares within
-       150 um of their nets on the routed layout, Change A in 14 gates;
-       the trial change and its equivalence check are not run yet)
+     - closed (respin: Change A in 8 MUX2 and 5 INV; make
+       eco-eqcheck-routed and the sign-off's equiv pass)
    * - R11
      - A plain spare flop starts at 1 in a gate simulation from all ones,
        so Change B's bit is set after reset. The only stock antenna repair
@@ -132,7 +131,8 @@ until the run that covers it has passed; the state names that run.
        each spare set carries unconnected antenna diodes.
      - first routed run (respin gate simulation from all ones, layer
        comparison through li1, antenna check)
-     - open (respin not built yet)
+     - closed (respin: the NO_LATE_CANCEL spare flop resets from all ones,
+       layer XOR clean through li1, antennas clean with spare diodes)
    * - R12
      - A 32-bit popcount of full adders settles in about 8.5 ns at the slow
        corner and misses the stage by about 1.3 ns.
@@ -371,7 +371,7 @@ until the run that covers it has passed; the state names that run.
      - The specification names the cell (sdfrtp_1, asynchronous reset on
        the clk domain's reset).
      - gate-level start-state runs of the respin netlist
-     - see P-state below
+     - closed (gatesim-start from random and all-ones, whole run eco_full2 gatesim)
    * - P6
      - One flop drives gates at all eight lanes, and the count has no
        buffer for that net.
@@ -379,7 +379,7 @@ until the run that covers it has passed; the state names that run.
      - A spare buffer is taken where the net's slew needs it; slew is judged
        by the respin's sign-off.
      - respin sign-off, electrical
-     - see P-state below
+     - open: the bit now takes three spare buffers, but other long respin nets miss slew (whole run eco_full2)
    * - P7
      - Change B counts about 52 cells against the requirements' about 20,
        and Change A puts a MUX2 into the stage-5 compare path with no timing
@@ -388,4 +388,4 @@ until the run that covers it has passed; the state names that run.
      - The count is explained by the per-lane gating; the stage-5 slack
        before and after the patch is reported by the respin's run record.
      - respin run record, changed-path slack
-     - see P-state below
+     - open: respin setup -0.698 ns on a lane gating path (runs/eco_respin.rst)
