@@ -25,7 +25,7 @@ ECO_STAGE = sums=$$(sha256sum $(2) | cut -c1-64 | tr '\n' ' '); \
 	  echo "eco: $(1) done in $$(( $$(date +%s) - start )) s"; \
 	fi
 
-.PHONY: eco-layout eco-base eco-map eco-route eco-gds eco-eqcheck-routed eco-report eco-map-bad
+.PHONY: eco-layout eco-base eco-margins eco-map eco-route eco-closure eco-repair eco-gds eco-eqcheck-routed eco-report eco-map-bad
 
 eco-layout: eco-gds
 
@@ -34,20 +34,30 @@ eco-base:
 	mkdir -p $(ECO_DIR)/base $(ECO_FLOW) $(ECO_FINAL)
 	test -f $(ECO_BASE_DB) && test -f $(ECO_BASE_DEF) || { echo "eco: no base layout $(ECO_BASE_DB), $(ECO_BASE_DEF)"; exit 1; }
 	cmp -s $(ECO_BASE_DEF) $(ECO_DIR)/base/wve.def || cp $(ECO_BASE_DEF) $(ECO_DIR)/base/wve.def
+	test -f $(ECO_REPAIR_LIST) || : > $(ECO_REPAIR_LIST)
+
+# Setup margin of each lane's replay in the base, which the lane's gating may spend
+eco-margins: eco-base
+	@$(call ECO_STAGE,margins,$(ECO_BASE_DB) flow/eco/margins.tcl flow/eco/netlist.tcl $(FLOW_SDC),$(ECO_FLOW)/margins.txt,\
+	  ECO_BASE_DB=$(ECO_BASE_DB) ECO_OUT=$(ECO_FLOW) ECO_VIEWS=$(FLOW_VIEWS) ECO_SDC=$(FLOW_SDC) \
+	  ECO_TIMING_RULES=$(ECO_RC_RULES).max.calibre $(ECO_RUN) flow/eco/margins.tcl)
 
 # Map the changes onto free spares
-eco-map: eco-base
-	@$(call ECO_STAGE,map,$(ECO_BASE_DB) flow/eco/map.tcl flow/eco/netlist.tcl $(ECO_KIT_LIB)/sky130_fd_sc_hd__tt_025C_1v80.lib,\
-	  $(ECO_FLOW)/1_map.odb $(ECO_FLOW)/touched_nets.txt $(ECO_FLOW)/paths.txt $(ECO_FLOW)/spares.txt,\
+eco-map: eco-margins
+	@$(call ECO_STAGE,map,$(ECO_BASE_DB) flow/eco/map.tcl flow/eco/netlist.tcl $(ECO_KIT_LIB)/sky130_fd_sc_hd__tt_025C_1v80.lib \
+	  $(ECO_REPAIR_LIST) $(ECO_FLOW)/margins.txt,$(ECO_FLOW)/1_map.odb $(ECO_FLOW)/touched_nets.txt $(ECO_FLOW)/paths.txt \
+	  $(ECO_FLOW)/spares.txt,\
 	  ECO_LIBERTY=$(ECO_KIT_LIB)/sky130_fd_sc_hd__tt_025C_1v80.lib ECO_BASE_DB=$(ECO_BASE_DB) ECO_OUT=$(ECO_FLOW) \
-	  ECO_MAPPED_DB=$(ECO_FLOW)/1_map.odb $(ECO_RUN) flow/eco/map.tcl)
+	  ECO_REPAIR=$(ECO_REPAIR_LIST) ECO_MARGINS=$(ECO_FLOW)/margins.txt ECO_MAPPED_DB=$(ECO_FLOW)/1_map.odb \
+	  $(ECO_RUN) flow/eco/map.tcl)
 	@grep "^# Change" $(ECO_FLOW)/spares.txt
 
 # Each bad case must make the map fail on the part that it names
-eco-map-bad:
+eco-map-bad: eco-margins
 	@mkdir -p $(ECO_DIR)/bad; status=0; for case in tests/cases/eco_map_bad_*.tcl; do \
 	  item=$$(sed -n 's/^set expected_failure "\(.*\)"$$/\1/p' $$case); log=$(ECO_DIR)/bad/$$(basename $$case .tcl).log; \
 	  ECO_EDIT=$$case ECO_LIBERTY=$(ECO_KIT_LIB)/sky130_fd_sc_hd__tt_025C_1v80.lib ECO_BASE_DB=$(ECO_BASE_DB) \
+	    ECO_MARGINS=$(ECO_FLOW)/margins.txt \
 	    ECO_OUT=$(ECO_DIR)/bad ECO_MAPPED_DB=$(ECO_DIR)/bad/1_map.odb $(ECO_RUN) flow/eco/map.tcl > $$log 2>&1; code=$$?; \
 	  if [ $$code -ne 0 ] && grep -q "^FAIL $$item:" $$log; then echo "$$case: fails on $$item, as it must"; \
 	  else echo "$$case: exit $$code, no FAIL on $$item"; status=1; fi; \
@@ -64,9 +74,36 @@ eco-route: eco-map
 	  $(ECO_RUN) flow/eco/route.tcl)
 	@grep "^PASS\|^FAIL\|rerouted\|diode" $(ECO_FLOW)/route.log
 
+# Slew, capacitance and setup of the routed respin at the slow corner, with the kit's maximum extraction
+# rules, and the nets of each limit miss off the SRAM pins
+ECO_CLOSURE = $(ECO_DIR)/closure
+
+eco-closure: eco-route
+	@$(call ECO_STAGE,closure,$(ECO_FLOW)/2_route.odb flow/eco/closure.tcl $(FLOW_SDC),\
+	  $(ECO_CLOSURE)/ss_100C_1v60.repair.txt $(ECO_CLOSURE)/ss_100C_1v60.limits.rpt,\
+	  ECO_TIMING_CORNER=ss_100C_1v60 ECO_TIMING_OUT=$(ECO_CLOSURE) ECO_VIEWS=$(FLOW_VIEWS) ECO_SDC=$(FLOW_SDC) \
+	  ECO_TIMING_DB=$(ECO_FLOW)/2_route.odb ECO_TIMING_RULES=$(ECO_RC_RULES).max.calibre $(ECO_RUN) flow/eco/closure.tcl)
+	@grep "^eco closure" $(ECO_FLOW)/closure.log
+
+# Rounds of map, route and timing: each round adds the nets that missed a limit to the repair list, which
+# the next map buffers, until a round adds none or ECO_ROUNDS have run
+ECO_REPAIR_LIST = $(ECO_FLOW)/repair_nets.txt
+ECO_ROUNDS ?= 4
+
+eco-repair: eco-base
+	@for round in $$(seq 1 $(ECO_ROUNDS)); do \
+	  echo "eco: repair round $$round, $$(grep -c . $(ECO_REPAIR_LIST)) nets listed"; \
+	  $(MAKE) --no-print-directory eco-closure || exit 1; \
+	  sort -u $(ECO_REPAIR_LIST) $(ECO_CLOSURE)/ss_100C_1v60.repair.txt | grep . > $(ECO_FLOW)/repair_next.txt; \
+	  if cmp -s $(ECO_FLOW)/repair_next.txt $(ECO_REPAIR_LIST); then echo "eco: repair: no new net"; break; fi; \
+	  if [ $$round -eq $(ECO_ROUNDS) ]; then echo "eco: repair: stopped after $(ECO_ROUNDS) rounds with new nets"; break; fi; \
+	  mv $(ECO_FLOW)/repair_next.txt $(ECO_REPAIR_LIST); \
+	done; rm -f $(ECO_FLOW)/repair_next.txt
+	@echo "eco: repair list $(ECO_REPAIR_LIST), $$(grep -c . $(ECO_REPAIR_LIST)) nets"
+
 # Stream the GDS as the base flow does, with its layer map and fill, LEF paths counted from the DEF's
 # folder, then the pin shapes and fill of tools/flow_gds.py
-eco-gds: eco-route $(FLOW_LYT)
+eco-gds: eco-repair $(FLOW_LYT)
 	@$(call ECO_STAGE,gds,$(ECO_FINAL)/wve.def $(FLOW_LYT) tools/flow_gds.py $(ECO_SRAM_LEFS) $(ECO_SRAM_GDS) \
 	  $(wildcard $(ECO_PLATFORM)/gds/*.gds),$(ECO_FINAL)/wve.gds,\
 	  mkdir -p $(ECO_FLOW)/objects && \
