@@ -91,6 +91,14 @@ if [ "${MERGE_GATE_COPIES:-0}" = 1 ]; then
     mv "$work/in/$top.merged.v" "$work/in/$top.net.v"
 fi
 
+# Merge the respin's copies of a spare flop the same way, once their data, clock, reset and scan enable are
+# shown to be the flop's own: a copy loads the same data every cycle, so it equals the flop from the first
+# clock edge or reset on, but the checker pairs no register with it
+if [ "${MERGE_FLOP_COPIES:-0}" = 1 ]; then
+    python3 "$tools/../scripts/merge_flop_copies.py" "$work/in/$top.net.v" "$work/in/$top.merged.v"
+    mv "$work/in/$top.merged.v" "$work/in/$top.net.v"
+fi
+
 # Plant a fault on request, to see the check fail: the middle AND2 of the netlist becomes an OR2, away
 # from the reset and clock logic, whose faults leave the checker without an answer
 if [ "${FAULT:-0}" = 1 ]; then

@@ -126,7 +126,7 @@ ECO_RTL_FILES ?=
 eco-eqcheck-routed:
 	test -f $(ECO_FINAL)/wve.routed.v || { echo "eco-eqcheck-routed: run eco-layout first"; exit 1; }
 	test -d $(ECO_SYNTH_DIR)/stages || { echo "eco-eqcheck-routed: no $(ECO_SYNTH_DIR)/stages, run eco-synth first"; exit 1; }
-	MERGE_GATE_COPIES=1 DESIGN=$(ECO_DESIGN) TOP=$(TOP) LANES=$(NUM_LANES) VIEWS=$(VIEWS_DIR) THREADS=4 \
+	MERGE_GATE_COPIES=1 MERGE_FLOP_COPIES=1 DESIGN=$(ECO_DESIGN) TOP=$(TOP) LANES=$(NUM_LANES) VIEWS=$(VIEWS_DIR) THREADS=4 \
 	  tools/eqcheck.sh $(ECO_FINAL)/wve.routed.v $(ECO_SYNTH_DIR)/stages $(ECO_DIR)/eqcheck $(ECO_RTL_FILES)
 
 # Slack of the changed paths before and after, setup at the slow corner and hold at the fast one, with the
