@@ -13,7 +13,7 @@ SIGNOFF_ECO_CONFIG = signoff/wve_eco.toml
 SIGNOFF_OUT = build/signoff
 SIGNOFF_FLAGS ?=
 
-.PHONY: all lint unit views synth synth-hier synth-timing eqcheck eqcheck-fault bench mutants early check-flow check-flow-bad check-model ci signoff eqcheck-routed gate-copy-merge-bad scan-flush scan-flush-bad four-state four-state-bad bench-inject clock-report clock-report-bad
+.PHONY: all lint unit views synth synth-hier synth-timing eqcheck eqcheck-fault bench mutants early check-flow check-flow-bad check-model ci signoff eqcheck-routed gate-copy-merge-bad flop-copy-merge-bad scan-flush scan-flush-bad four-state four-state-bad bench-inject clock-report clock-report-bad
 
 all: synth
 
@@ -119,6 +119,7 @@ ci:
 	@echo "ci: routed netlist against the RTL"
 	$(MAKE) eqcheck-routed
 	$(MAKE) gate-copy-merge-bad
+	$(MAKE) flop-copy-merge-bad
 	@echo "ci: scan shift through every chain"
 	$(MAKE) scan-flush
 	$(MAKE) scan-flush-bad
@@ -136,6 +137,15 @@ gate-copy-merge-bad:
 	  > build/flow/eqcheck_bad/merge.log 2>&1; code=$$?; cat build/flow/eqcheck_bad/merge.log; \
 	if [ $$code -ne 0 ] && grep -q "^FAIL copy: .* GATE:" build/flow/eqcheck_bad/merge.log; then \
 	  echo "gate copy with another enable: refused, as it must be"; else echo "gate copy with another enable: exit $$code, not refused"; exit 1; fi
+
+# A spare flop copy on another reset must stop the flop copy merge before the respin's routed equivalence check
+flop-copy-merge-bad:
+	@mkdir -p build/flow/eqcheck_bad; \
+	python3 tests/cases/flop_copy_bad_reset.py $(ROUTED_NETLIST) build/flow/eqcheck_bad/bad_flop.v || exit 1; \
+	python3 scripts/merge_flop_copies.py build/flow/eqcheck_bad/bad_flop.v build/flow/eqcheck_bad/merged_flop.v \
+	  > build/flow/eqcheck_bad/merge_flop.log 2>&1; code=$$?; cat build/flow/eqcheck_bad/merge_flop.log; \
+	if [ $$code -ne 0 ] && grep -q "^FAIL copy: .* RESET_B:" build/flow/eqcheck_bad/merge_flop.log; then \
+	  echo "flop copy on another reset: refused, as it must be"; else echo "flop copy on another reset: exit $$code, not refused"; exit 1; fi
 
 # Scan shift through every chain of the routed netlist
 scan-flush:
@@ -259,6 +269,7 @@ signoff:
 	$(MAKE) gatesim-start || echo gatesim-start >> $(SIGNOFF_FAILED)
 	$(MAKE) gatesim-start-bad || echo gatesim-start-bad >> $(SIGNOFF_FAILED)
 	$(MAKE) eco-eqcheck-routed || echo eco-eqcheck-routed >> $(SIGNOFF_FAILED)
+	$(MAKE) flop-copy-merge-bad || echo flop-copy-merge-bad >> $(SIGNOFF_FAILED)
 	$(MAKE) handoff-eco || echo handoff-eco >> $(SIGNOFF_FAILED)
 
 # Report the failed steps
