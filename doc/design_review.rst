@@ -379,7 +379,7 @@ until the run that covers it has passed; the state names that run.
      - A spare buffer is taken where the net's slew needs it; slew is judged
        by the respin's sign-off.
      - respin sign-off, electrical
-     - open: the bit now takes three spare buffers, but other long respin nets miss slew (whole run eco_full2)
+     - closed: the bit is copied into four spare flops by its far loads, and no pin is over the slew limit (whole run eco_full3, electrical)
    * - P7
      - Change B counts about 52 cells against the requirements' about 20,
        and Change A puts a MUX2 into the stage-5 compare path with no timing
@@ -388,4 +388,4 @@ until the run that covers it has passed; the state names that run.
      - The count is explained by the per-lane gating; the stage-5 slack
        before and after the patch is reported by the respin's run record.
      - respin run record, changed-path slack
-     - open: respin setup -0.698 ns on a lane gating path (runs/eco_respin.rst)
+     - closed: Change B takes 73 spare cells, of which 49 are lane gating and 16 carry the bit; respin setup +0.221 ns worst, Change A's word 1 compare +0.059 ns by the closure stage (whole run eco_full3, runs/eco_respin.rst)

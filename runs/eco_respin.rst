@@ -6,6 +6,8 @@ revision signed off in the fourth whole run (designed clock tree, flow of
 commit debc125), and judged by whole and partial runs of
 ``signoff/wve_eco.toml``. Each attempt below was aimed at the failures of
 the one before. The first run on the older base is in ``eco_first.rst``.
+Attempt 5 is the layout in ``build/eco/final`` and the one judged by the
+whole run ``eco_full3``.
 
 .. list-table:: Attempts, slow corner ss_100C_1v60
    :header-rows: 1
@@ -49,8 +51,16 @@ the one before. The first run on the older base is in ``eco_first.rst``.
        TNS -3.598
      - 74 pins, 1.263 ns
      - antennas clean with 24 spare diodes; DRC and LVS in the run
+   * - 5, partial run ``eco_se5`` and whole run ``eco_full3`` (5dcddb7)
+     - lane gating planned by timing on sets held by the iteration
+       registers, the control bit copied into four spare flops, buffers by
+       base drivers alone (below)
+     - +0.221 (worst path of the design; lane gating +0.55 or more by the
+       closure stage)
+     - none
+     - antennas clean with 11 spare diodes
 
-Attempt 4 is the layout in ``build/eco/final``. It used 119 spare cells
+Attempt 4 used 119 spare cells
 besides the 24 diodes: Change A 8 MUX2, 5 INV and 5 BUF, Change B one clk
 spare flop (sdfrtp_1), 3 MUX2, 8 NOR2, 17 INV, 24 NAND2 and 29 BUF, the
 farthest 282 um from its pins. 196 nets were touched by the map and 261
@@ -58,52 +68,128 @@ rerouted, 66 of them untouched neighbours that the router moved. No cell
 was added, moved, resized or removed (557,243 instances, placement legal),
 the router left 0 violations and no net breaks the antenna rule.
 
-Layer XOR (``make gds-xor``, 650 s): no difference on any layer through
-li1 and no named instance moved, missing or added. Layers that differ:
-mcon, met1, via, met2, via2, met3, via3, met4 and the met2 to met4 fill.
+The layer XOR of attempt 4 (650 s) showed no difference through li1, and
+its spare map left 227 sets free and 33 partly used.
 
-Spare map after the respin (``doc/spare_map_respin.txt``): 227 sets free,
-33 partly used, none used up; 4,312 spare cells free and 124 used. A set
-with a free gate still reaches every logic cell within 122.4 um, but the
-nearest free NAND2 is 245.6 um and the nearest free BUF 279.4 um from the
-lane control in the north-west, whose sets gave their gates to Change B.
+Why attempt 4 missed
+--------------------
 
-Why the respin misses
----------------------
-
-The worst setup path of attempt 4 starts at lane 6's iteration register
-(an sdfrtp_1, 1.38 ns to its Q at ss with its new load), passes three
+The worst setup path of attempt 4 started at lane 6's iteration register
+(an sdfrtp_1, 1.38 ns to its Q at ss with its new load), passed three
 spare buffers of the long-net step (0.74 to 0.90 ns each over 200 to
 280 um of wire), the NOR2 and NAND2 gating, and then the scheduler's
 cancel compare into arr_cancel_bank, which in the base had 2.1 ns to
-spare. The spare kit has only small cells (buf_2, mux2_1, nand2_2), and
-the lane control's own sets were used up by the other lanes, so the far
-gates and the buffers that keep their slew in bounds cost more than that
-margin. The remaining slew misses are on nets where one buf_2 drives
-200 um or more.
+spare. The map took each gate by distance alone: the lanes' gates went
+back and forth between sets 430 um apart, once the sets by the lane control
+were used up by the first lanes, and registers and weak gates (NOR2, MUX2)
+drove wires of 200 um and more. The remaining slew misses were on nets where
+one buf_2 drove 200 um or more.
 
-A fix needs a routed repair that chooses spares by timing: time the routed
-respin, and for each failing net pick the spare that meets slew and setup,
-with more than one round. The map places spares by distance alone. That is
-the next work on the respin; it was not attempted in this milestone.
+Attempt 5: spares planned by timing
+-----------------------------------
 
-What passes
------------
+Attempt 5 kept the gating function, replay | (bit & iteration >= 2), and
+changed how the map places it. A new stage times the base first
+(``make eco-margins``: kit maximum extraction rules at ss) and writes the
+setup slack through each lane's replay register, which the lane's gating may
+spend. The eight margins run from 2.646 ns (lane 1) to 4.139 ns (lane 0).
 
-The whole run of attempt 4 passed lock, design, bench (twelve runs on the
-patched copy), coverage (98.9% lines, 98.2% branches), mutants (29 of 30,
-20 of 20; survivor 16, ``we`` stuck at 0 in the region table's read data
-logic, has no catching test and is listed), gatesim (24 runs, from random
-and all-ones starts), equiv, rtl, frozen apart from the listed li1 via
-count, and the layout checks listed in ``signoff_respin_excerpt.txt``. The
-project's own checks passed on it: ``make eco-eqcheck-routed`` (the routed
-respin netlist equals the patched RTL), ``make gatesim-start`` (CTRL reads
-0x1 after reset from random and all-ones flops, the spare flop holding
-NO_LATE_CANCEL reads 0 and takes a write) with its bad case, the spare map
-and its bad case, and the map's bad cases.
+- Each lane gets one spare set within 135 um of its three iteration
+  registers for the gates that read them: a NOR2 (or a MUX2 used as an OR
+  where the sets in reach have no NOR2 left), an inverter for the third bit
+  (an XOR2 with one input tied high, so that the set's inverters stay free)
+  and the NAND2, or MUX2 and buffer, that joins them into iteration >= 2.
+  These gates are held for the lane before any other gate is placed, because
+  the two sets next to the lane control (104 and 112) can take only six
+  lanes between them. A register or a NOR2 or MUX2 output that drives a
+  wire to another set over about 130 um was seen to miss the 0.75 ns slew
+  limit (0.78 to 0.94 ns in the partial trials).
+- The gate that adds the bit and the gates that add replay by its loads are
+  then chosen per lane from cost estimates of delay less the lane's margin,
+  over 60 lane orders and pairwise re-planning, so that lane 1, with the
+  least margin, gets the shortest path.
+- The control bit is copied into four clk spare flops next to its far loads,
+  each loaded from the same reload MUX2 through a tree of spare buffers, so
+  that the bit reaches the far lanes one flop delay after the clock instead
+  of through four buffers. A copy equals the flop from the first clock edge
+  or reset on. The routed-netlist equivalence check merges the copies in its
+  netlist copy once their data, clock, reset and scan enable are shown to be
+  the flop's own (``scripts/merge_flop_copies.py``, with a bad case).
+- The long-net step buffers only nets of base drivers, and moves only the
+  spare loads onto the buffer, so that base paths keep their loads.
+- After the route, ``make eco-closure`` times the routed respin at ss with
+  the same rules and lists the nets of any slew or capacitance miss, which
+  ``make eco-repair`` buffers in a further round. Attempt 5 needed none.
+
+The closure stage gave these lane slacks on the routed respin (ns, through
+each lane's gating, kit maximum rules at ss, which read about 35 ps below
+sign-off on the worst path): lane 0 +1.872, 1 +0.547, 2 +0.644, 3 +1.824,
+4 +1.618, 5 +2.061, 6 +1.235, 7 +1.803. The worst path of the whole design
+at that stage was Change A's word 1 compare into its coded word
+(+0.059 ns); sign-off's slack check gave +0.221 ns worst setup and
++0.167 ns worst hold (partial run ``eco_se5``, and the whole run
+``eco_full3``), and its electrical check found no pin over the slew limit.
+
+Attempt 5 used 89 spare cells besides 11 spare diodes: Change A 8 MUX2, 5
+INV and 3 BUF; Change B 5 clk spare flops (the bit and four copies), 6 MUX2,
+7 NOR2, 7 XOR2, 22 NAND2, 9 INV and 17 BUF, and 5 tie cells gave their
+tie-high outputs. The map touched 187 nets; the router rerouted 216, 29 of
+them untouched neighbours. No cell was added, moved, resized or removed
+(557,243 instances, placement legal), the router left 0 violations, and
+antenna repair passed in three rounds.
+
+Layer XOR of attempt 5 (``make gds-xor``, 725 s): no difference on any layer
+through li1 and no named instance moved, missing or added. Layers that
+differ: mcon, met1, via, met2, via2, met3, via3, met4 and the met2 to met4
+fill.
+
+Spare map after attempt 5 (``doc/spare_map_respin.txt``): 232 sets free, 28
+partly used, none used up; 4,330 spare cells free and 106 used, the tie
+cells and diodes included. A set with a free gate still reaches every logic
+cell within 122.4 um; the nearest free NAND2 is 254.0 um and the nearest
+free MUX2 146.1 um from the lane control.
+
+Whole run of attempt 5
+----------------------
+
+``signoff run signoff/wve_eco.toml --record --out build/signoff/eco_full3``
+ended ``SIGNOFF OPEN wve_eco (not signed off): 29 passed; open: frozen``
+(``signoff_respin_excerpt.txt``). The only open item is the frozen check's
+li1 layer, which counts the 171 new li1-to-met1 vias at cell pins as li1
+changes; it is listed as a tool item in ``signoff/pending``, and the layer
+XOR above stands in for it. Every other check passed: lock, design, size,
+structure, bench (twelve runs on the patched copy), antenna, crossings,
+equiv, placement, mutants (96.7% and 100%), grid, macros, coverage (98.9%
+lines, 98.2% branches), parasitics, electrical, corners, slack (worst setup
++0.221 ns at Change A's word 1 coded word, worst hold +0.167 ns), gatesim
+(24 runs), power (208.7 mW), clocks, exceptions, constrained, sdc, IR drop
+(2.50%), rtl, routing, LVS, DRC and goals (no cell added, removed, resized
+or moved; 224 nets rerouted by the check's count).
+
+The project's own checks on attempt 5: ``make eco-eqcheck-routed`` passed
+(exit 0) once the four copies of the control bit were merged in the
+checker's netlist copy; before that merge the checker gave no answer
+(exit 2), since it pairs no register with a copy. ``make gatesim-start``
+passed from random and all-ones starts (CTRL reads 0x1 after reset, and the
+flop behind CTRL bit 3 resets to 0 and takes writes). ``make eco-map-bad``,
+``make flop-copy-merge-bad`` and ``make gds-xor`` passed.
+
+Mutant 16 (``we`` stuck at 0 in ``read_q`` of the region table's reset RAM)
+survives again. It was examined by reading the RTL and by a probe bench
+outside the repository: with the mutant a write sets ``read_q``, so the
+reset table's read data register captures the macro's output after the write
+(X in the macro's model). Nothing reads that register until the next read
+has overwritten it: a lookup reads the macro in a cycle of its own and takes
+its own data three cycles later, and a register read returns its own fresh
+capture. The probe (480 lines over 15 regions, rewrites with reads straight
+after them, 644 table writes, 1,920 lookups and 386 register reads over four
+seeds) gave bit-identical port traces with and without the mutant, although
+the mutant set the read data register to X at each write. No test at the
+ports can catch it, so it is listed as equivalent in effect, with this
+argument, rather than given a test.
 
 The changed-path slack table of ``make eco-report`` (``build/eco/report``)
 times each changed point to the registers that the point's RTL names, and
-it missed the failing path into arr_cancel_bank: it reported lane 6 at
-+4.436 ns. The table is kept as a record of the changed points, and the
-sign-off's slack check is the judge.
+it misses paths through the scheduler's cancel compare; it is kept as a
+record of the changed points. The closure stage and the sign-off's slack
+check time the whole design.

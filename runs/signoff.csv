@@ -29,9 +29,9 @@ wve_eco,exceptions,24
 wve_eco,hold_slack_ns,0.166683
 wve_eco,max_delays_ns,9.259
 wve_eco,period_ns,9.259
-wve_eco,power_mw,208.726
-wve_eco,setup_slack_ns,-0.69759
+wve_eco,power_mw,208.719
+wve_eco,setup_slack_ns,0.221321
 wve_eco,synth_cells,73878
-wve_eco,timed_endpoints,106990
-wve_eco,wire_length_um,1.01135e+07
+wve_eco,timed_endpoints,106998
+wve_eco,wire_length_um,1.0107e+07
 wve_eco,write_loop_cycles,189.68
