@@ -388,4 +388,4 @@ until the run that covers it has passed; the state names that run.
      - The count is explained by the per-lane gating; the stage-5 slack
        before and after the patch is reported by the respin's run record.
      - respin run record, changed-path slack
-     - closed: Change B takes 73 spare cells, of which 49 are lane gating and 16 carry the bit; respin setup +0.221 ns worst, Change A's word 1 compare +0.059 ns by the closure stage (whole run eco_full3, runs/eco_respin.rst)
+     - closed: Change B takes 73 spare cells, of which 49 are lane gating and 16 carry the bit; the worst setup path of the respin is Change A's word 1 compare through its MUX2 into the coded word, +0.221 ns at sign-off (whole run eco_full3), against +2.11 ns for the same endpoint in the base by the project's own timing of both layouts (runs/eco_respin.rst)

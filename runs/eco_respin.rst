@@ -125,8 +125,10 @@ The closure stage gave these lane slacks on the routed respin (ns, through
 each lane's gating, kit maximum rules at ss, which read about 35 ps below
 sign-off on the worst path): lane 0 +1.872, 1 +0.547, 2 +0.644, 3 +1.824,
 4 +1.618, 5 +2.061, 6 +1.235, 7 +1.803. The worst path of the whole design
-at that stage was Change A's word 1 compare into its coded word
-(+0.059 ns); sign-off's slack check gave +0.221 ns worst setup and
+at that stage was Change A's word 1 compare through its MUX2 into its coded
+word (+0.059 ns; the same endpoint read +2.11 ns in the base, since the
+compare there ended at a register); sign-off's slack check gave +0.221 ns
+worst setup on that path and
 +0.167 ns worst hold (partial run ``eco_se5``, and the whole run
 ``eco_full3``), and its electrical check found no pin over the slew limit.
 
@@ -193,3 +195,8 @@ times each changed point to the registers that the point's RTL names, and
 it misses paths through the scheduler's cancel compare; it is kept as a
 record of the changed points. The closure stage and the sign-off's slack
 check time the whole design.
+
+The spares that attempt 5 chose, with their places and connections, are in
+``eco_spares.txt`` (a copy of ``build/eco/flow/spares.txt``, written by the
+map). The changed-path table of ``make eco-report`` for attempt 5, with the
+limit named above, is in ``eco_slack.txt``.
