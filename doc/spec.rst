@@ -1200,7 +1200,11 @@ Change B adds one flop in ``wve_regs``, loaded with wdata[3] by the CTRL
 write strobe and reset by the core reset. It is clocked by the ungated clk
 and not by the CTRL register's clock gate, because in the layout it is a
 spare scan flop on the clk leaves: an sdfrtp_1, whose asynchronous reset
-pin the base already ties to the clk domain's reset (Spare cells). In the scheduler's cancel compare, a
+pin the base already ties to the clk domain's reset (Spare cells). The layout
+holds the bit in that flop and in four more spare flops next to the far
+lanes. Each copy loads the same next value every cycle and shares the flop's
+clock and reset, so it equals the flop from reset on and the bit reaches
+the far lanes without a chain of buffers. In the scheduler's cancel compare, a
 lane's replay flag is replaced by replay | (NO_LATE_CANCEL & k >= 2), with k
 the lane's iteration register. The cancel path has one cycle from the read's
 port register to arr_cancel (Pipeline), and spare gates far from it would
@@ -1211,7 +1215,9 @@ Counted in the spare set's cell types, Change A is one MUX2 a word, 8 in
 all. Change B is about 6 NAND2, NOR2 and INV cells a lane (the OR of
 iteration bits 3 to 1, the AND with the bit and the OR with the replay
 flag), 48 in all, and in ``wve_regs`` the flop, the MUX2 on its D pin and
-about two gates in the CTRL read path. A synthesis of the patched copy
+about two gates in the CTRL read path. As built, the lane gating took 49
+spare gates and the bit's copies 16 spare cells, with buffers where wires
+are long (respin run record). A synthesis of the patched copy
 restructures logic far from the changes, so its cell totals do not give
 these counts (Measured figures). The requirements' estimate of about 20
 gates for Change B counts the gating once; the scheduler compares every
