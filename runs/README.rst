@@ -123,3 +123,30 @@ Each row is a run that decided something; its record is the file named.
      - 0 router, 0 DRC
      - die 6.30 mm2, 59.1%
      - signoff_fourth.rst
+   * - Respin, attempt 4: spares by distance
+     - respin GDS, sign-off (SIGNOFF FAIL)
+     - -0.698 (slow corner)
+     - -3.598
+     - +0.167 (fast corner)
+     -
+     - 0 router, 0 DRC; 74 pins over the slew limit
+     - 119 spare cells, 24 diodes
+     - eco_respin.rst
+   * - Respin, attempt 5: spares planned by timing
+     - respin GDS, sign-off (SIGNOFF OPEN, li1 tool item)
+     - +0.221 (slow corner)
+     - 0
+     - +0.167 (fast corner)
+     -
+     - 0 router, 0 DRC; no slew miss
+     - 89 spare cells, 11 diodes
+     - eco_respin.rst
+   * - Clean-checkout make signoff of the base (f152fcd)
+     - GDS, sign-off (SIGNOFF PASS)
+     - +0.291 (slow corner)
+     - 0
+     - +0.167 (fast corner)
+     -
+     - 0 router, 0 DRC
+     - die 6.30 mm2, 59.1%
+     - make_signoff_clean.rst
