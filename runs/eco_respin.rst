@@ -119,7 +119,11 @@ spend. The eight margins run from 2.646 ns (lane 1) to 4.139 ns (lane 0).
   spare loads onto the buffer, so that base paths keep their loads.
 - After the route, ``make eco-closure`` times the routed respin at ss with
   the same rules and lists the nets of any slew or capacitance miss, which
-  ``make eco-repair`` buffers in a further round. Attempt 5 needed none.
+  ``make eco-repair`` buffers in a further round. Attempt 5 needed none. In
+  a trial the round buffered word 4's compare net with a spare buffer 43 um
+  from its NOR4 driver, which took that net from 1.27 to 1.11 ns and no
+  further; the map now taps Change A's compare at its buffered copy
+  instead, which cured it.
 
 The closure stage gave these lane slacks on the routed respin (ns, through
 each lane's gating, kit maximum rules at ss, which read about 35 ps below
