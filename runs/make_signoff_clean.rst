@@ -33,6 +33,30 @@ differ in 3,360 bytes, which were not examined further.
 
 The respin part of that run was stopped during its whole sign-off run,
 because the clone carried the respin map of commit 3d0e027, which the fifth
-ECO attempt replaced (``eco_respin.rst``). The respin was judged on the
-later commit by the whole run ``eco_full3`` instead, not from a clean
-checkout.
+ECO attempt replaced (``eco_respin.rst``). The clone was then brought to
+commit 22fff8f, its respin build folder emptied, and the respin steps of
+``make signoff`` were run in it one by one, on the base built above:
+
+.. list-table:: Respin steps in the clean clone, commit 22fff8f
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Step
+     - Result
+   * - eco-src, eco-synth, eco-eqcheck, eco-layout, eco-report
+     - passed; the final DEF and routed netlist are byte-identical to those
+       of the whole run ``eco_full3``
+   * - ``signoff run signoff/wve_eco.toml``
+     - SIGNOFF FAIL: 29 passed, frozen open on its li1 tool item, and record
+       failed, because the record of commit 22fff8f still held attempt 4's
+       setup slack (-0.69759 ns against 0.22132 ns measured); the record was
+       renewed by ``eco_full3`` in a later commit. Every figure equals
+       ``eco_full3``'s.
+   * - gds-xor and its bad case, spare-map-eco and its bad case,
+       eco-map-bad, gatesim-start and its bad case, eco-eqcheck-routed,
+       flop-copy-merge-bad, handoff-eco
+     - passed
+
+No single ``make signoff`` call of one commit covered both revisions; the
+base came from commit f152fcd and the respin from commit 22fff8f, whose
+base inputs are the same.
