@@ -180,6 +180,14 @@ passed from random and all-ones starts (CTRL reads 0x1 after reset, and the
 flop behind CTRL bit 3 resets to 0 and takes writes). ``make eco-map-bad``,
 ``make flop-copy-merge-bad`` and ``make gds-xor`` passed.
 
+The frozen check's li1 item was run again on its own on 2026-12-24, on
+the layout of ``eco_full3``, with ``signoff run signoff/wve_eco.toml --only
+frozen --out build/signoff/frozen_retry_s5`` (signoff 1.6d, 234 s). It ended
+``SIGNOFF PARTIAL``, frozen open with 7 of 8 items passed: ``layer/li1``
+again counts 171 changes, the first five the same new L1M1_PR vias (nets
+``_004386_``, ``_007304_``, ``_007797_``, ``_008067_``, ``_008759_``). The
+row in ``signoff/pending`` stays, and the layer XOR stands in for it.
+
 Mutant 16 (``we`` stuck at 0 in ``read_q`` of the region table's reset RAM)
 survives again. It was examined by reading the RTL and by a probe bench
 outside the repository: with the mutant a write sets ``read_q``, so the
