@@ -95,6 +95,7 @@ ci:
 	@echo "ci: respin testbench on the patched copy, with its bad cases"
 	$(MAKE) eco-src
 	signoff run $(SIGNOFF_ECO_CONFIG) --only lock,design,bench --out $(SIGNOFF_OUT)/ci-eco-bench
+	$(MAKE) signoff-run-bad
 	$(MAKE) eco-src-bad
 	$(MAKE) eco-bench-bad
 	$(MAKE) eco-model-bad
@@ -229,6 +230,32 @@ clock-report-bad:
 	  echo "estimate without global routes: fails, as it must"; else echo "estimate without global routes: exit $$code, no FAIL"; status=1; fi; \
 	exit $$status
 
+# Whole sign-off run of one configuration
+# SIGNOFF OPEN and SIGNOFF PARTIAL end with exit 0 but are not signed off, so the step passes on the
+# verdict line SIGNOFF PASS alone, and fails without a verdict line.
+RUN_CONFIG ?= $(SIGNOFF_CONFIG)
+RUN_OUT ?= $(SIGNOFF_OUT)/full
+
+.PHONY: signoff-run signoff-run-bad
+
+signoff-run:
+	mkdir -p $(dir $(RUN_OUT))
+	signoff run $(RUN_CONFIG) $(SIGNOFF_FLAGS) --out $(RUN_OUT) | tee $(RUN_OUT).log
+	@verdict=$$(grep '^SIGNOFF ' $(RUN_OUT).log | tail -1); \
+	case "$$verdict" in \
+	  "SIGNOFF PASS "*) echo "signoff-run: $(RUN_CONFIG): $$verdict";; \
+	  "") echo "signoff-run: $(RUN_CONFIG): no verdict line in $(RUN_OUT).log"; exit 1;; \
+	  *) echo "signoff-run: $(RUN_CONFIG) is not signed off: $$verdict"; exit 1;; \
+	esac
+
+# A run of the lock check alone ends SIGNOFF PARTIAL and must fail the step
+signoff-run-bad:
+	@log=$(SIGNOFF_OUT)/run_bad.txt; mkdir -p $(SIGNOFF_OUT); \
+	$(MAKE) --no-print-directory signoff-run RUN_OUT=$(SIGNOFF_OUT)/run_bad SIGNOFF_FLAGS="--only lock" > $$log 2>&1; code=$$?; \
+	if [ $$code -ne 0 ] && grep -q "is not signed off: SIGNOFF PARTIAL" $$log; then \
+	  echo "signoff-run on a partial run: fails, as it must"; \
+	else tail -5 $$log; echo "signoff-run on a partial run: exit $$code"; exit 1; fi
+
 # Whole sign-off of both revisions from a clean build, with the project's own scripts; outside CI. The
 # base is built first, since the respin is made on its routed database. Every later step runs even when
 # one before it failed, and the target fails at the end if any did. A step writes its name to the list of
@@ -243,7 +270,8 @@ signoff:
 	rm -f $(SIGNOFF_FAILED)
 
 # Base
-	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/full || echo "signoff run $(SIGNOFF_CONFIG)" >> $(SIGNOFF_FAILED)
+	$(MAKE) signoff-run RUN_CONFIG=$(SIGNOFF_CONFIG) RUN_OUT=$(SIGNOFF_OUT)/full || echo "signoff run $(SIGNOFF_CONFIG)" >> $(SIGNOFF_FAILED)
+	$(MAKE) signoff-run-bad || echo signoff-run-bad >> $(SIGNOFF_FAILED)
 	$(MAKE) four-state || echo four-state >> $(SIGNOFF_FAILED)
 	$(MAKE) check-floorplan || echo check-floorplan >> $(SIGNOFF_FAILED)
 	$(MAKE) check-flow || echo check-flow >> $(SIGNOFF_FAILED)
@@ -260,7 +288,7 @@ signoff:
 	$(MAKE) eco-src eco-synth eco-eqcheck || echo "eco-src eco-synth eco-eqcheck" >> $(SIGNOFF_FAILED)
 	$(MAKE) eco-layout || echo eco-layout >> $(SIGNOFF_FAILED)
 	$(MAKE) eco-report || echo eco-report >> $(SIGNOFF_FAILED)
-	signoff run $(SIGNOFF_ECO_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/eco_full || echo "signoff run $(SIGNOFF_ECO_CONFIG)" >> $(SIGNOFF_FAILED)
+	$(MAKE) signoff-run RUN_CONFIG=$(SIGNOFF_ECO_CONFIG) RUN_OUT=$(SIGNOFF_OUT)/eco_full || echo "signoff run $(SIGNOFF_ECO_CONFIG)" >> $(SIGNOFF_FAILED)
 	$(MAKE) gds-xor || echo gds-xor >> $(SIGNOFF_FAILED)
 	$(MAKE) gds-xor-bad || echo gds-xor-bad >> $(SIGNOFF_FAILED)
 	$(MAKE) spare-map-eco || echo spare-map-eco >> $(SIGNOFF_FAILED)
