@@ -150,3 +150,22 @@ Each row is a run that decided something; its record is the file named.
      - 0 router, 0 DRC
      - die 6.30 mm2, 59.1%
      - make_signoff_clean.rst
+   * - Clean-checkout make signoff of both revisions (c7e0935)
+     - both GDS, sign-off (base SIGNOFF PASS, respin SIGNOFF OPEN on the li1
+       tool item)
+     - +0.291 base, +0.221 respin (slow corner)
+     - 0
+     - +0.167 both (fast corner)
+     -
+     - 0 router, 0 DRC
+     - die 6.30 mm2; respin 0 cells added, moved, resized or removed
+     - make_signoff_clean.rst
+   * - Frozen check of the respin alone, run again (signoff 1.6d)
+     - sign-off, frozen only (SIGNOFF PARTIAL)
+     -
+     -
+     -
+     -
+     - li1: 171 via changes counted, as before
+     -
+     - eco_respin.rst

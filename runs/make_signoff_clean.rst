@@ -1,5 +1,70 @@
-Clean-checkout make signoff of the base
-=======================================
+Clean-checkout make signoff
+===========================
+
+Commit c7e0935, both revisions
+------------------------------
+
+``make signoff`` was run in a fresh clone of commit c7e0935 with an empty
+build folder, from 19:19 to 21:40 UTC on 2026-12-24. One call built the base
+from its RTL, ran the base's whole sign-off and scripts, made the respin on
+that base, and ran the respin's whole sign-off and scripts.
+
+.. list-table:: Whole sign-off runs of the clean clone
+   :header-rows: 1
+   :widths: 22 26 26 26
+
+   * - Figure
+     - Base, ``signoff/wve.toml``
+     - Respin, ``signoff/wve_eco.toml``
+     - Earlier runs
+   * - Verdict
+     - SIGNOFF PASS, 30 passed
+     - SIGNOFF OPEN, 30 passed, open: frozen
+     - the same as the fourth run and ``eco_full3``
+   * - Setup slack, ss func
+     - +0.291 ns
+     - +0.221 ns
+     - the same
+   * - Hold slack, ff func
+     - +0.167 ns
+     - +0.167 ns
+     - the same
+   * - Power, IR drop
+     - 208.7 mW, 2.50%
+     - 208.7 mW, 2.50%
+     - the same
+   * - Cells added, removed, resized, moved
+     - not applicable
+     - 0, 0, 0, 0 (224 nets rerouted)
+     - the same
+
+The respin's only open item is the frozen check's li1 layer (171 changes,
+the tool item in ``signoff/pending``). Its record check passed this time,
+since the record of c7e0935 holds ``eco_full3``'s figures.
+
+The final DEF of each revision, the respin's routed netlist and the
+hand-off LEF are byte-identical to those of the working build that the
+fourth run and ``eco_full3`` judged. The GDS files differ, and a record by
+record comparison with a one-off script outside the repository showed that
+only the BGNLIB record and the 559 BGNSTR records differ, which hold the
+files' time stamps.
+
+Every project script passed except clock-report, which failed on the listed
+miss alone (clk skew 0.375 ns against 0.300 ns at ss_100C_1v60). The layer
+XOR passed in 736 s with no difference through li1 and no instance moved,
+and its bad case, the spare maps and their bad cases, eco-map-bad, the
+start-state runs and their bad case, eco-eqcheck-routed (exit 0),
+flop-copy-merge-bad and both hand-off steps passed.
+
+The target's closing summary listed only clock-report, although the
+respin's run ended SIGNOFF OPEN. The command ends OPEN and PARTIAL with exit
+0, and the target judged each run by its exit code. From commit 3e1f150 the
+target passes a run on its verdict line SIGNOFF PASS alone (``make
+signoff-run``), and ``make signoff-run-bad`` shows that a lock-only run
+fails it. That change alters no result, so the call above was not repeated.
+
+Commit f152fcd, base
+--------------------
 
 ``make signoff`` was run in a fresh clone of commit f152fcd, with its own
 empty build folder, so that every result of the base came from committed
