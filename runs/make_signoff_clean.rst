@@ -61,7 +61,10 @@ respin's run ended SIGNOFF OPEN. The command ends OPEN and PARTIAL with exit
 0, and the target judged each run by its exit code. From commit 3e1f150 the
 target passes a run on its verdict line SIGNOFF PASS alone (``make
 signoff-run``), and ``make signoff-run-bad`` shows that a lock-only run
-fails it. That change alters no result, so the call above was not repeated.
+fails it. The whole call was not repeated. In the same clone, brought to
+commit 3e1f150, ``make signoff-run RUN_CONFIG=signoff/wve.toml`` ran the
+base's whole sign-off again (21:52 to 22:49 UTC) and passed on ``SIGNOFF
+PASS wve: 30 passed``, with the figures above.
 
 Commit f152fcd, base
 --------------------
