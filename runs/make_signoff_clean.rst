@@ -64,7 +64,9 @@ signoff-run``), and ``make signoff-run-bad`` shows that a lock-only run
 fails it. The whole call was not repeated. In the same clone, brought to
 commit 3e1f150, ``make signoff-run RUN_CONFIG=signoff/wve.toml`` ran the
 base's whole sign-off again (21:52 to 22:49 UTC) and passed on ``SIGNOFF
-PASS wve: 30 passed``, with the figures above.
+PASS wve: 30 passed``, with the figures above. The respin's whole run through
+the same target (23:08 to 00:06 UTC) ended ``SIGNOFF OPEN wve_eco (not signed
+off): 30 passed; open: frozen``, and the target failed on it, as it must.
 
 Commit f152fcd, base
 --------------------
