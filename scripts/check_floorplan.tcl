@@ -21,25 +21,14 @@ set chain_limit 1000
 set scan_enable_fanout_limit 64
 set row_height 2.72
 
-set passed 0
-set failed 0
-proc report {ok item detail} {
-  global passed failed
-  if {$ok} {
-    incr passed
-    puts "PASS $item: $detail"
-  } else {
-    incr failed
-    puts "FAIL $item: $detail"
-  }
-}
+# Check helpers
+source [file join [file dirname [info script]] check_helpers.tcl]
 
 # Read the flow settings and the placed design
 foreach name {CHECK_DESIGN CHECK_CONFIG} {
   if {![info exists ::env($name)] || ![file exists $::env($name)]} {
-    puts "FAIL input: $name is not set or names no file"
-    puts "0 passed, 1 failed"
-    exit 1
+    report 0 input "$name is not set or names no file"
+    finish
   }
 }
 set settings [dict create]
@@ -70,15 +59,7 @@ if {[info exists ::env(CHECK_EDIT)] && $::env(CHECK_EDIT) ne ""} {
   source $::env(CHECK_EDIT)
 }
 
-proc um {value} {
-  upvar 1 dbu dbu
-  return [expr {double($value) / $dbu}]
-}
-proc box {object} {
-  upvar 1 dbu dbu
-  set b [$object getBBox]
-  return [list [um [$b xMin]] [um [$b yMin]] [um [$b xMax]] [um [$b yMax]]]
-}
+# Look up a flow setting
 proc setting {name} {
   upvar 1 settings settings
   return [expr {[dict exists $settings $name] ? [dict get $settings $name] : ""}]
@@ -421,24 +402,13 @@ report [expr {$high_wires == 0}] "signal layers" "$high_wires signal wire shapes
 
 # Spares: sets, contents, connections, reach and share
 puts "-- spares"
-proc driver_of {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return $iterm
-    }
-  }
-  return ""
-}
-proc is_buffer {inst} {
-  return [regexp {__(clk)?(buf|inv|clkinv|dlygate|clkdlybuf|dlymetal)[a-z0-9]*_\d+$} [[$inst getMaster] getName]]
-}
 proc clock_domain {inst} {
   set net [[$inst findITerm CLK] getNet]
   for {set depth 0} {$net ne "NULL" && $depth < 64} {incr depth} {
     foreach bterm [$net getBTerms] {
       return [$bterm getName]
     }
-    set driver [driver_of $net]
+    set driver [output_pin $net]
     if {$driver eq ""} {
       return ""
     }
@@ -456,7 +426,7 @@ proc clock_domain {inst} {
 }
 proc synchronized_reset {net} {
   while {$net ne "NULL"} {
-    set driver [driver_of $net]
+    set driver [output_pin $net]
     if {$driver eq ""} {
       return 0
     }
@@ -464,7 +434,7 @@ proc synchronized_reset {net} {
     if {![is_buffer $source]} {
       foreach iterm [$source getITerms] {
         if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
-          set feeder [driver_of [$iterm getNet]]
+          set feeder [output_pin [$iterm getNet]]
           if {$feeder ne "" && [regexp {reset.*\.sync[^.]*$} [[$feeder getInst] getName]]} {
             return 1
           }
@@ -483,7 +453,7 @@ proc port_reset {net port} {
         return 1
       }
     }
-    set driver [driver_of $net]
+    set driver [output_pin $net]
     if {$driver eq "" || ![is_buffer [$driver getInst]]} {
       return 0
     }
@@ -534,7 +504,7 @@ foreach index [dict keys $sets] {
           if {$net ne "NULL"} {
             lappend loose_inputs [$inst getName]
           }
-        } elseif {$net eq "NULL" || [driver_of $net] eq "" || [[[[driver_of $net] getInst] getMaster] getName] ne "sky130_fd_sc_hd__conb_1"} {
+        } elseif {$net eq "NULL" || [output_pin $net] eq "" || [[[[output_pin $net] getInst] getMaster] getName] ne "sky130_fd_sc_hd__conb_1"} {
           lappend loose_inputs [$inst getName]
         }
       }
@@ -722,5 +692,4 @@ set scan_enable [$block findBTerm scan_en]
 set direct_loads [expr {$scan_enable eq "NULL" || [$scan_enable getNet] eq "NULL" ? 1e9 : [llength [[$scan_enable getNet] getITerms]]}]
 report [expr {$direct_loads <= $scan_enable_fanout_limit}] "scan_en buffering" "$direct_loads loads on the scan_en port net"
 
-puts "$passed passed, $failed failed"
-exit [expr {$failed ? 1 : 0}]
+finish

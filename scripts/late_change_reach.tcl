@@ -11,22 +11,11 @@ set liberty [setting LATE_CHANGE_LIBERTY \
   [file join [setting PDK_ROOT /opt/pdk] sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__tt_025C_1v80.lib]]
 set table_file [setting LATE_CHANGE_TABLE $root_dir/build/late_change/late_change_reach.txt]
 
-set passed 0
-set failed 0
-proc report {ok item detail} {
-  global passed failed
-  if {$ok} {
-    incr passed
-    puts "PASS $item: $detail"
-  } else {
-    incr failed
-    puts "FAIL $item: $detail"
-  }
-}
+# Check helpers
+source [file join [file dirname [info script]] check_helpers.tcl]
 proc give_up {item detail} {
   report 0 $item $detail
-  puts "$::passed passed, $::failed failed"
-  exit 1
+  finish
 }
 
 # Read the routed design and the cell functions
@@ -55,27 +44,11 @@ if {[setting LATE_CHANGE_EDIT ""] ne ""} {
 }
 
 # Netlist walks
-proc driver {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return $iterm
-    }
-  }
-  return ""
-}
 proc master_of {iterm} {
   return [regsub {^sky130_fd_sc_hd__} [[[$iterm getInst] getMaster] getName] {}]
 }
 proc pin_name {iterm} {
   return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-}
-proc output_of {inst} {
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return $iterm
-    }
-  }
-  return ""
 }
 
 # Buffers give 1, inverters -1, logic 0
@@ -135,7 +108,7 @@ proc input_net {inst} {
 proc logic_source {net} {
   set parity 0
   for {set depth 0} {$depth < 32} {incr depth} {
-    set source [driver $net]
+    set source [output_pin $net]
     if {$source eq ""} {
       break
     }
@@ -162,8 +135,8 @@ proc same_signal {net} {
     }
     foreach iterm [$current getITerms] {
       set kind [buffer_kind [$iterm getInst]]
-      if {[$iterm isInputSignal] && $kind != 0 && [[output_of [$iterm getInst]] getNet] ne "NULL"} {
-        lappend pending [list [[output_of [$iterm getInst]] getNet] [expr {$inverted ^ ($kind < 0)}]]
+      if {[$iterm isInputSignal] && $kind != 0 && [[output_pin [$iterm getInst]] getNet] ne "NULL"} {
+        lappend pending [list [[output_pin [$iterm getInst]] getNet] [expr {$inverted ^ ($kind < 0)}]]
       }
     }
   }
@@ -186,7 +159,7 @@ proc branch_has_scan {iterm} {
   if {[buffer_kind $inst] == 0} {
     return 0
   }
-  set net [[output_of $inst] getNet]
+  set net [[output_pin $inst] getNet]
   foreach load [$net getITerms] {
     if {[$load isInputSignal] && [branch_has_scan $load]} {
       return 1
@@ -205,7 +178,7 @@ proc logic_loads {net parity} {
     if {$kind == 0} {
       lappend loads [list $iterm $parity]
     } else {
-      lappend loads {*}[logic_loads [[output_of $inst] getNet] [expr {$parity ^ ($kind < 0)}]]
+      lappend loads {*}[logic_loads [[output_pin $inst] getNet] [expr {$parity ^ ($kind < 0)}]]
     }
   }
   return $loads
@@ -221,7 +194,7 @@ proc raw_side {net {inverted 0}} {
       if {!$inverted} {
         lappend pins $iterm
       }
-      lappend pins {*}[raw_side [[output_of [$iterm getInst]] getNet] [expr {$inverted ^ ([buffer_kind [$iterm getInst]] < 0)}]]
+      lappend pins {*}[raw_side [[output_pin [$iterm getInst]] getNet] [expr {$inverted ^ ([buffer_kind [$iterm getInst]] < 0)}]]
     }
   }
   return $pins
@@ -232,7 +205,7 @@ proc scan_pins {net {inverted 0}} {
     if {[$iterm isInputSignal] && [is_scan_pin $iterm]} {
       lappend pins [list $iterm $inverted]
     } elseif {[$iterm isInputSignal] && [buffer_kind [$iterm getInst]] != 0} {
-      lappend pins {*}[scan_pins [[output_of [$iterm getInst]] getNet] [expr {$inverted ^ ([buffer_kind [$iterm getInst]] < 0)}]]
+      lappend pins {*}[scan_pins [[output_pin [$iterm getInst]] getNet] [expr {$inverted ^ ([buffer_kind [$iterm getInst]] < 0)}]]
     }
   }
   return $pins
@@ -248,7 +221,7 @@ proc split_tree {net} {
       lappend stay $iterm
     } else {
       set kind [buffer_kind [$iterm getInst]]
-      lappend moved {*}[logic_loads [[output_of [$iterm getInst]] getNet] [expr {$kind < 0}]]
+      lappend moved {*}[logic_loads [[output_pin [$iterm getInst]] getNet] [expr {$kind < 0}]]
     }
   }
   return [list $stay [raw_side $net] $moved]
@@ -301,7 +274,7 @@ proc signal_table {net {depth 0}} {
     return $memo($name)
   }
   set result -1
-  set source [driver $net]
+  set source [output_pin $net]
   if {$source ne "" && $depth < 48} {
     set inst [$source getInst]
     set function [function_of [[$inst getMaster] getName] [[$source getMTerm] getName]]
@@ -435,7 +408,7 @@ proc add_cut {net} {
     return [list [list cut $outputs $inverted ""]]
   }
   set variants [list [list cut $outputs $inverted "scan branches stay on the old driver"]]
-  add_target source [list [driver $net]]
+  add_target source [list [output_pin $net]]
   add_target loads [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] && ![is_scan_pin $iterm] ? $iterm : [continue]} }]
   set names [lmap pin $scan { plain [pin_name [lindex $pin 0]][expr {[lindex $pin 1] ? " (inverted)" : ""}] }]
   lappend variants [list source {loads} {} "scan pins [join $names {, }] move to the old driver"]
@@ -454,8 +427,8 @@ proc forward_loads {net} {
       continue
     }
     set inst [$iterm getInst]
-    if {[buffer_kind $inst] != 0 && [output_of $inst] ne "" && [[output_of $inst] getNet] ne "NULL"} {
-      lappend pins {*}[forward_loads [[output_of $inst] getNet]]
+    if {[buffer_kind $inst] != 0 && [output_pin $inst] ne "" && [[output_pin $inst] getNet] ne "NULL"} {
+      lappend pins {*}[forward_loads [[output_pin $inst] getNet]]
     } else {
       lappend pins $iterm
     }
@@ -553,7 +526,7 @@ foreach word $words {
     report 0 "word $word" "eq5 input [plain [$eq_net getName]] is not cost1_4 == cost0_4"
     continue
   }
-  set inv_source [driver $inv_net]
+  set inv_source [output_pin $inv_net]
   lappend lines "  inv        [plain [$inv_net getName]] from [plain [pin_name $inv_source]] ([master_of $inv_source])\
     = [expr {$inv_polarity ? "~" : ""}](cost1_4 < cost0_4), proven over the 18 cost bits"
   lappend lines "  eq         [plain [$eq_net getName]] at eq5 D = [expr {$eq_polarity ? "~" : ""}](cost1_4 == cost0_4)"
@@ -624,7 +597,7 @@ proc group_of {name} {
 }
 proc cone_nets {net depth} {
   set found [list $net]
-  set source [driver $net]
+  set source [output_pin $net]
   if {$depth > 0 && $source ne "" && [function_of [[[$source getInst] getMaster] getName] [[$source getMTerm] getName]] ne ""} {
     foreach iterm [[$source getInst] getITerms] {
       if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
@@ -1148,5 +1121,4 @@ puts $out [format "# Spare gates used: Change A %d, Change B %d and one flop." [
 close $out
 puts "Table written to $table_file"
 
-puts "$passed passed, $failed failed"
-exit [expr {$failed ? 1 : 0}]
+finish

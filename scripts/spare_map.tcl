@@ -10,30 +10,14 @@ set expected_master [dict create nand2 nand2_2 nor2 nor2_2 xor2 xor2_1 mux2 mux2
   diode diode_2 flop sdfrtp_1 tie conb_1]
 set flops_per_domain 2
 
-# Report helpers
-set passed 0
-set failed 0
-proc report {ok item detail} {
-  global passed failed
-  if {$ok} {
-    incr passed
-    puts "PASS $item: $detail"
-  } else {
-    incr failed
-    puts "FAIL $item: $detail"
-  }
-}
+# Check helpers
+source [file join [file dirname [info script]] check_helpers.tcl]
 proc listed {items} {
   if {![llength $items]} {
     return none
   }
   set shown [join [lrange $items 0 3] ", "]
   return [expr {[llength $items] > 4 ? "$shown and [expr {[llength $items] - 4}] more" : $shown}]
-}
-proc finish {} {
-  global passed failed
-  puts "$passed passed, $failed failed"
-  exit [expr {$failed ? 1 : 0}]
 }
 
 # Read the final database, or a DEF with its LEF files
@@ -71,19 +55,7 @@ if {[info exists ::env(MAP_EDIT)] && $::env(MAP_EDIT) ne ""} {
   source $::env(MAP_EDIT)
 }
 
-# Geometry and cell helpers
-proc um {value} {
-  upvar 1 dbu dbu
-  return [expr {double($value) / $dbu}]
-}
-proc box {object} {
-  upvar 1 dbu dbu
-  set b [$object getBBox]
-  return [list [um [$b xMin]] [um [$b yMin]] [um [$b xMax]] [um [$b yMax]]]
-}
-proc is_buffer {inst} {
-  return [regexp {__(clk)?(buf|inv|clkinv|dlygate|clkdlybuf|dlymetal)[a-z0-9]*_\d+$} [[$inst getMaster] getName]]
-}
+# Tell antenna diodes of the repair from spare diodes
 proc is_antenna {iterm} {
   set inst [$iterm getInst]
   return [expr {[[$inst getMaster] getType] eq "CORE_ANTENNACELL" && ![string match spare_* [$inst getName]]}]
