@@ -291,6 +291,7 @@ signoff:
 	$(MAKE) signoff-run RUN_CONFIG=$(SIGNOFF_ECO_CONFIG) RUN_OUT=$(SIGNOFF_OUT)/eco_full || echo "signoff run $(SIGNOFF_ECO_CONFIG)" >> $(SIGNOFF_FAILED)
 	$(MAKE) gds-xor || echo gds-xor >> $(SIGNOFF_FAILED)
 	$(MAKE) gds-xor-bad || echo gds-xor-bad >> $(SIGNOFF_FAILED)
+	$(MAKE) eco-li1-vias || echo eco-li1-vias >> $(SIGNOFF_FAILED)
 	$(MAKE) spare-map-eco || echo spare-map-eco >> $(SIGNOFF_FAILED)
 	$(MAKE) spare-map-eco-bad || echo spare-map-eco-bad >> $(SIGNOFF_FAILED)
 	$(MAKE) eco-map-bad || echo eco-map-bad >> $(SIGNOFF_FAILED)

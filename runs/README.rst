@@ -169,3 +169,14 @@ Each row is a run that decided something; its record is the file named.
      - li1: 171 via changes counted, as before
      -
      - eco_respin.rst
+   * - Frozen check of the respin alone, third run (signoff 1.6d), and the
+       li1-to-met1 via count
+     - sign-off, frozen only (SIGNOFF PARTIAL); make eco-li1-vias
+     -
+     -
+     -
+     -
+     - li1: 171 via changes counted, as before; 104 of the added vias sit on
+       spare outputs and diodes that have none in the base
+     -
+     - eco_respin.rst, eco_li1_vias.txt

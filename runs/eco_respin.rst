@@ -188,6 +188,48 @@ again counts 171 changes, the first five the same new L1M1_PR vias (nets
 ``_004386_``, ``_007304_``, ``_007797_``, ``_008067_``, ``_008759_``). The
 row in ``signoff/pending`` stays, and the layer XOR stands in for it.
 
+It was run a third time on 2026-12-25, again with signoff 1.6d on the same
+layout (``--only frozen --out build/signoff/frozen_retry_s6``, 215 s), and
+gave the same 171 changes. A run after the pending reason was reworded
+(``frozen_retry_s6b``, 222 s) printed the new reason beside the same count.
+
+``make eco-li1-vias`` (``eco_li1_vias.txt``) sorts the changed li1-to-met1
+vias by the cell pin under each. It compares the vias of the base's and the
+respin's final DEFs by position, so a via that stays in place on a renamed
+net counts as unchanged (97 did). Every changed via lies on a pin of its own
+net.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin under the via
+     - Added
+     - Removed
+   * - Spare cell output
+     - 93
+     - 4
+   * - Spare cell input
+     - 91
+     - 91
+   * - Spare diode
+     - 11
+     - 0
+   * - Base cell output
+     - 17
+     - 17
+   * - Base cell input
+     - 22
+     - 22
+
+A spare gate's output is left open in the base, so it has no via, and its
+first connection must add one. The same holds for the diodes. These 104 vias
+cannot be avoided by any metal-only change on this base. The other 130
+added vias replace removed ones on the same pins, because the router picked
+another access point when it drew the net again. A router that kept every
+existing pin via would leave 104 changes, and the check would still fail.
+Only a base with a via already drawn on every spare output and diode would
+let the check pass, and the base is signed off, so that was not tried.
+
 Mutant 16 (``we`` stuck at 0 in ``read_q`` of the region table's reset RAM)
 survives again. It was examined by reading the RTL and by a probe bench
 outside the repository: with the mutant a write sets ``read_q``, so the

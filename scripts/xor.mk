@@ -5,7 +5,7 @@ ECO_GDS ?= build/eco/final/wve.gds
 XOR_DIR = build/eco/xor
 GDS_XOR = klayout -b -r scripts/gds_xor.py -rd threads=4
 
-.PHONY: gds-xor gds-xor-bad
+.PHONY: gds-xor gds-xor-bad eco-li1-vias
 
 gds-xor:
 	mkdir -p $(XOR_DIR)
@@ -38,3 +38,19 @@ gds-xor-bad:
 	  else echo "good_met1: passed, but the changed metal layers are '$$changed', not met1.drawing"; status=1; fi; \
 	else echo "good_met1: failed, but only met1 changed"; tail -5 $$report; status=1; fi; \
 	exit $$status
+
+# li1-to-met1 vias that the respin adds or removes, by the kind of cell pin under each, from the base's and the
+# respin's final DEFs and databases
+VIA_DIR = build/eco/li1_vias
+VIA_REPORT ?= runs/eco_li1_vias.txt
+
+eco-li1-vias:
+	mkdir -p $(VIA_DIR)
+	python3 scripts/li1_vias.py compare build/eco/base/wve.def build/eco/final/wve.def $(VIA_DIR)
+	VIA_DESIGN=$(ECO_BASE_DB) VIA_LIST=$(VIA_DIR)/removed.txt VIA_OUT=$(VIA_DIR)/removed.pins.txt \
+	  $(FLOW_OPENROAD) -threads 2 -exit -no_splash scripts/li1_via_pins.tcl > $(VIA_DIR)/removed.log 2>&1 \
+	  || { tail -5 $(VIA_DIR)/removed.log; exit 1; }
+	VIA_DESIGN=build/eco/flow/2_route.odb VIA_LIST=$(VIA_DIR)/added.txt VIA_OUT=$(VIA_DIR)/added.pins.txt \
+	  $(FLOW_OPENROAD) -threads 2 -exit -no_splash scripts/li1_via_pins.tcl > $(VIA_DIR)/added.log 2>&1 \
+	  || { tail -5 $(VIA_DIR)/added.log; exit 1; }
+	python3 scripts/li1_vias.py summary build/eco/base/wve.def build/eco/final/wve.def $(VIA_DIR) $(VIA_REPORT)
