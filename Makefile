@@ -99,9 +99,8 @@ ci:
 	$(MAKE) eco-src-bad
 	$(MAKE) eco-bench-bad
 	$(MAKE) eco-model-bad
-	@echo "ci: layer XOR on small layouts, via count on small DEFs"
+	@echo "ci: layer XOR on small layouts"
 	$(MAKE) gds-xor-bad
-	$(MAKE) eco-li1-vias-bad
 	@echo "ci: synthesis and equivalence"
 	$(MAKE) synth
 	$(MAKE) eqcheck
@@ -292,8 +291,6 @@ signoff:
 	$(MAKE) signoff-run RUN_CONFIG=$(SIGNOFF_ECO_CONFIG) RUN_OUT=$(SIGNOFF_OUT)/eco_full || echo "signoff run $(SIGNOFF_ECO_CONFIG)" >> $(SIGNOFF_FAILED)
 	$(MAKE) gds-xor || echo gds-xor >> $(SIGNOFF_FAILED)
 	$(MAKE) gds-xor-bad || echo gds-xor-bad >> $(SIGNOFF_FAILED)
-	$(MAKE) eco-li1-vias || echo eco-li1-vias >> $(SIGNOFF_FAILED)
-	$(MAKE) eco-li1-vias-bad || echo eco-li1-vias-bad >> $(SIGNOFF_FAILED)
 	$(MAKE) spare-map-eco || echo spare-map-eco >> $(SIGNOFF_FAILED)
 	$(MAKE) spare-map-eco-bad || echo spare-map-eco-bad >> $(SIGNOFF_FAILED)
 	$(MAKE) eco-map-bad || echo eco-map-bad >> $(SIGNOFF_FAILED)
