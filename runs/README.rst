@@ -180,3 +180,13 @@ Each row is a run that decided something; its record is the file named.
        spare outputs and diodes that have none in the base
      -
      - eco_respin.rst, eco_li1_vias.txt
+   * - Respin, whole run eco_full4 after the frozen table dropped li1
+       (configuration of 4b7eb19, layout of attempt 5)
+     - respin GDS, sign-off (SIGNOFF PASS)
+     - +0.221 (slow corner)
+     - 0
+     - +0.167 (fast corner)
+     -
+     - 0 router, 0 DRC; frozen 7 of 7 keep items, 0 changes
+     - 89 spare cells, 11 diodes; 0 cells added, moved, resized or removed
+     - eco_respin.rst, signoff_respin_full4_excerpt.txt
