@@ -190,3 +190,13 @@ Each row is a run that decided something; its record is the file named.
      - 0 router, 0 DRC; frozen 7 of 7 keep items, 0 changes
      - 89 spare cells, 11 diodes; 0 cells added, moved, resized or removed
      - eco_respin.rst, signoff_respin_full4_excerpt.txt
+   * - Release 1.0: make signoff SIGNOFF_FLAGS=--release in a clean clone of
+       ec14b46
+     - both GDS, release sign-off (base and respin SIGNOFF PASS)
+     - +0.291 base, +0.221 respin (slow corner)
+     - 0
+     - +0.167 both (fast corner)
+     -
+     - 0 router, 0 DRC; layer XOR PASS
+     - die 6.30 mm2; respin 0 cells added, moved, resized or removed
+     - release_1.0.rst
