@@ -123,13 +123,24 @@ differ from the committed ones in bytes but in no pixel (ImageMagick
 ``compare -metric AE``: 0), so the committed pictures were kept;
 ``doc/spare_map*.txt`` and ``late_change_reach.txt`` came out unchanged.
 
-A count not explained
----------------------
+The spare map's count of used flops
+-----------------------------------
 
 The respin uses 89 spare cells, 11 spare diodes and 5 tie cells (105) by
 the ECO map's own list (``eco_spares.txt``), but the spare map counts 106
 used: it counts both flops of set 97 as used, and the map takes only
 ``spare_97_flop_clk_0``. The other flop, ``spare_97_flop_clk_1``, has the
-same connections in both revisions' netlists and DEFs (D on the set's tie,
-Q through one scan buffer to a scan input). Why the spare map counts it
-was not found; the error, if it is one, makes the free count one low.
+same connections in both revisions (D on the set's tie, Q through the scan
+buffer ``rebuffer56790`` to the scan input of
+``g_lane[3].u_ctrl.iter[0]``). Reading the respin's final DEF afterwards
+showed the cause: the router redrew that buffer's output net ``net55858``
+as a neighbour of a changed net, and the antenna repair put the spare
+diode ``spare_104_diode_1469`` on it. The spare map keeps a spare flop free
+while its Q feeds only the scan path, and it skips the flow's own antenna
+diodes on that path but not spare ones, so the spare diode reads as a load
+and the flop as used. The flop itself is still free, so the spare map's free
+count is one low. Every other kind's count in the spare map matches the ECO
+map's list (22 NAND2, 7 NOR2, 7 XOR2, 14 MUX2, 14 INV, 20 BUF, 11 diodes, 5
+tie cells), so this flop is the only one; its reach to a free flop near set
+97 may read too long.
+The spare map was left unchanged for the release and the item is listed.
