@@ -29,11 +29,15 @@ ECO_STAGE = sums=$$(sha256sum $(2) | cut -c1-64 | tr '\n' ' '); \
 
 eco-layout: eco-gds
 
-# Keep the base's final DEF beside the respin, for the frozen-layout check
+# Keep the base's final DEF beside the respin, for the frozen-layout check, and start the repair list anew for
+# a new base, whose nets it would not name
 eco-base:
 	mkdir -p $(ECO_DIR)/base $(ECO_FLOW) $(ECO_FINAL)
 	test -f $(ECO_BASE_DB) && test -f $(ECO_BASE_DEF) || { echo "eco: no base layout $(ECO_BASE_DB), $(ECO_BASE_DEF)"; exit 1; }
 	cmp -s $(ECO_BASE_DEF) $(ECO_DIR)/base/wve.def || cp $(ECO_BASE_DEF) $(ECO_DIR)/base/wve.def
+	@base_sum=$$(sha256sum < $(ECO_BASE_DB) | cut -c1-64); \
+	if [ "$$base_sum" != "$$(cat $(ECO_FLOW)/repair_base.txt 2>/dev/null)" ]; then \
+	  echo "eco: new base database, the repair list starts empty"; : > $(ECO_REPAIR_LIST); echo "$$base_sum" > $(ECO_FLOW)/repair_base.txt; fi
 	test -f $(ECO_REPAIR_LIST) || : > $(ECO_REPAIR_LIST)
 
 # Setup margin of each lane's replay in the base, which the lane's gating may spend

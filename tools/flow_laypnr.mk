@@ -20,7 +20,7 @@ FLOW_MAKE = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FLOW_CONFIG) WORK_H
 FLOW_TO_DEF = DEF_FROM=$(FLOW_RESULTS)/$(1).odb DEF_TO=$(FLOW_WORK)/def/$(1).def $(FLOW_OPENROAD) -exit -no_splash tools/flow_def.tcl
 
 .PHONY: flow-netlist flow-floorplan flow-place flow-cts flow-grt flow-route flow-final flow-picture check-floorplan \
-	check-floorplan-bad check-gds-bad spare-map spare-map-bad spare-map-eco spare-map-eco-bad handoff handoff-eco late-change-reach \
+	check-floorplan-bad check-gds-bad spare-map spare-map-bad spare-map-eco spare-map-eco-bad spare-map-eco-bad-diode handoff handoff-eco late-change-reach \
 	late-change-reach-bad
 
 flow-netlist: $(FLOW_NETLIST) $(FLOW_SDC)
@@ -149,43 +149,95 @@ spare-map-eco-bad:
 	if [ "$$found" = "$$expected" ]; then echo "bad_input: set $$expected used, every other set free, as it must"; \
 	else echo "bad_input: sets not free: $${found:-none}; expected $$expected only"; exit 1; fi
 
-# Hand-off views: LEF, netlist and SDC once, and a Liberty model and SPEF for each corner, each corner in a
-# session of its own so that no corner's delays leak into another's model, with the kit's maximum, nominal
-# and minimum extraction rules at the slow, typical and fast corners. The database, GDS and folder default
-# to the base's finished layout. The checksums of the database and GDS are kept in database.txt, and the
-# run fails if either changes while it reads them.
+# A copy of the base with a spare diode of another set on a free spare flop's scan output must count that flop
+# free and only the diode used
+spare-map-eco-bad-diode:
+	mkdir -p $(SPARE_ECO_WORK)
+	BAD_FROM=$(FLOW_RESULTS)/6_final.odb BAD_TO=$(SPARE_ECO_WORK)/bad_diode.odb $(FLOW_OPENROAD) -threads 2 -exit -no_splash \
+	  tests/cases/spare_map_eco_bad_diode.tcl > $(SPARE_ECO_WORK)/bad_diode_copy.log 2>&1 || { cat $(SPARE_ECO_WORK)/bad_diode_copy.log; exit 1; }
+	@grep "^Connected" $(SPARE_ECO_WORK)/bad_diode_copy.log
+	@expected="$$(sed -n 's/^set diode_set \([0-9]*\)$$/\1/p' tests/cases/spare_map_eco_bad_diode.tcl) partly, 1 used"; \
+	MAP_DESIGN=$(SPARE_ECO_WORK)/bad_diode.odb MAP_TABLE=$(SPARE_ECO_WORK)/bad_diode.txt $(SPARE_MAP_ECO_RUN) \
+	  > $(SPARE_ECO_WORK)/bad_diode.log 2>&1 || { grep "^FAIL" $(SPARE_ECO_WORK)/bad_diode.log; echo "bad_diode: the map failed"; exit 1; }; \
+	found="$$(awk '!/^#/ && $$1 != "set" && $$NF != "free" {print $$1, $$NF}' $(SPARE_ECO_WORK)/bad_diode.txt | xargs), $$(sed -n 's|^# Spares free/used: [0-9]*/\([0-9]*\) .*|\1|p' $(SPARE_ECO_WORK)/bad_diode.txt) used"; \
+	if [ "$$found" = "$$expected" ]; then echo "bad_diode: $$found; the diode's set alone is partly used and the flop counts free, as it must"; \
+	else echo "bad_diode: sets not free and spares used: $$found; expected $$expected"; exit 1; fi
+
+# Hand-off views: LEF and netlist once, and a func-mode SDC, Liberty model and SPEF for each corner, each
+# corner in a session of its own so that no corner's delays leak into another's model, with the kit's
+# maximum, nominal and minimum extraction rules at the slow, typical and fast corners. The database, DEF,
+# GDS and folder default to the base's finished layout. The checksums of the database, DEF, GDS and
+# parasitics are kept in database.txt, and the run fails if any changes while it reads them.
 HANDOFF_DIR ?= $(CURDIR)/build/handoff
 HANDOFF_DB ?= $(FLOW_RESULTS)/6_final.odb
+HANDOFF_DEF ?= $(FLOW_FINAL)/wve.def
 HANDOFF_GDS ?= $(FLOW_FINAL)/wve.gds
+HANDOFF_SPEF_DIR ?= $(SIGNOFF_OUT)/full/parasitics
 HANDOFF_CORNERS = ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 HANDOFF_SRAM_LIBS = $(wildcard $(FLOW_VIEWS)/*.lib)
 HANDOFF_RC_DIR = $(PDK_ROOT)/sky130A/libs.tech/openlane
+HANDOFF_LEFS = $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef \
+	$(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef $(wildcard $(FLOW_VIEWS)/*.lef)
+
+# The project's SDC counts the port budgets from the register clock pin that the sign-off command's
+# at_mean_arrival picks near the mean clock arrival at each corner. Each corner's hand-off SDC is that SDC
+# as openroad writes it back on the final DEF with the sign-off run's parasitics, the way the sign-off
+# times it, so it holds the signed-off reference pins and reads on its own. laypnr picks other pins on the
+# same parasitics, so it writes only the models, from a copy without the driving cells, which would add
+# the slow library's input buffer to every arc.
+HANDOFF_SLACK = SLACK_CORNER=$(1) SLACK_LEFS="$(HANDOFF_LEFS)" SLACK_DEF=$(HANDOFF_DEF) \
+	SLACK_LIBS="$(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__$(1).lib $(HANDOFF_SRAM_LIBS)" \
+	SLACK_SPEF=$(HANDOFF_SPEF_DIR)/$(1).spef
+HANDOFF_SLACK_RUN = openroad -threads 4 -exit -no_splash scripts/sdc_slack.tcl
 
 handoff:
-	test -f $(HANDOFF_DB) && test -f $(HANDOFF_GDS) || { echo "handoff: no $(HANDOFF_DB) or $(HANDOFF_GDS), build the layout first"; exit 1; }
+	test -f $(HANDOFF_DB) && test -f $(HANDOFF_DEF) && test -f $(HANDOFF_GDS) \
+	  || { echo "handoff: no $(HANDOFF_DB), $(HANDOFF_DEF) or $(HANDOFF_GDS), build the layout first"; exit 1; }
+	for corner in $(HANDOFF_CORNERS); do test $(HANDOFF_SPEF_DIR)/$$corner.spef -nt $(HANDOFF_DEF) \
+	  || { echo "handoff: no $(HANDOFF_SPEF_DIR)/$$corner.spef newer than $(HANDOFF_DEF), run the sign-off first"; exit 1; }; done
 	mkdir -p $(HANDOFF_DIR)
-	rm -f $(HANDOFF_DIR)/database.txt
-	sha256sum $(HANDOFF_DB) $(HANDOFF_GDS) > $(HANDOFF_DIR)/database.start
-	grep -v set_driving_cell $(FLOW_SDC) > $(HANDOFF_DIR)/wve_func_views.sdc
+	rm -f $(HANDOFF_DIR)/database.txt $(HANDOFF_DIR)/*.sdc
+	sha256sum $(HANDOFF_DB) $(HANDOFF_DEF) $(HANDOFF_GDS) $(patsubst %,$(HANDOFF_SPEF_DIR)/%.spef,$(HANDOFF_CORNERS)) \
+	  > $(HANDOFF_DIR)/database.start
 	cp $(HANDOFF_GDS) $(HANDOFF_DIR)/wve.gds
+
+# Write each corner's SDC and its copy for the models
+	for corner in $(HANDOFF_CORNERS); do \
+	  sdc=$(HANDOFF_DIR)/wve_func_$$corner.sdc; views=$(HANDOFF_DIR)/wve_func_views_$$corner.sdc; \
+	  $(call HANDOFF_SLACK,$$corner) SLACK_SDC=$(FLOW_SDC) SLACK_TREE_BUILT=1 SLACK_WRITE_SDC=$$sdc.written \
+	    $(HANDOFF_SLACK_RUN) > $(HANDOFF_DIR)/sdc_$$corner.log 2>&1 || { tail -20 $(HANDOFF_DIR)/sdc_$$corner.log; exit 1; }; \
+	  grep -q '^set_driving_cell ' $$sdc.written || { echo "handoff: $$sdc.written has no driving cells"; exit 1; }; \
+	  { echo "# wve, func mode at $$corner: $(patsubst $(CURDIR)/%,%,$(FLOW_SDC)) with its port budgets' reference pins resolved,"; \
+	    echo "# written back by openroad on the final layout with the sign-off parasitics (make handoff)"; \
+	    cat $$sdc.written; } > $$sdc; \
+	  { echo "# wve_func_$$corner.sdc without its driving cells, from which wve_$$corner.lib was written (make handoff)"; \
+	    grep -v '^set_driving_cell ' $$sdc.written; } > $$views; \
+	  rm $$sdc.written; done
+
+# Write the views, one laypnr run for each corner
 	first=1; for corner in $(HANDOFF_CORNERS); do \
 	  case $$corner in ss*) rc=max;; tt*) rc=nom;; *) rc=min;; esac; \
 	  HANDOFF_OUT=$(HANDOFF_DIR) HANDOFF_CORNER=$$corner HANDOFF_FIRST=$$first \
 	  HANDOFF_CELL_LIB=$(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__$$corner.lib \
 	  HANDOFF_MACRO_LIBS="$(HANDOFF_SRAM_LIBS)" HANDOFF_DB=$(HANDOFF_DB) \
-	  HANDOFF_SDC=$(HANDOFF_DIR)/wve_func_views.sdc HANDOFF_RC_RULES=$(HANDOFF_RC_DIR)/rules.openrcx.sky130A.$$rc.calibre \
-	  $(FLOW_OPENROAD) -threads 8 -exit -no_splash tools/handoff.tcl > $(HANDOFF_DIR)/$$corner.log 2>&1 \
+	  HANDOFF_SDC=$(HANDOFF_DIR)/wve_func_views_$$corner.sdc HANDOFF_RC_RULES=$(HANDOFF_RC_DIR)/rules.openrcx.sky130A.$$rc.calibre \
+	  $(FLOW_OPENROAD) -threads 4 -exit -no_splash tools/handoff.tcl > $(HANDOFF_DIR)/$$corner.log 2>&1 \
 	    || { tail -20 $(HANDOFF_DIR)/$$corner.log; exit 1; }; \
 	  first=0; done
-	sha256sum $(HANDOFF_DB) $(HANDOFF_GDS) | cmp -s - $(HANDOFF_DIR)/database.start \
-	  || { echo "handoff: $(HANDOFF_DB) or $(HANDOFF_GDS) changed during the run, so the views mix two layouts"; exit 1; }
+	sha256sum $(HANDOFF_DB) $(HANDOFF_DEF) $(HANDOFF_GDS) $(patsubst %,$(HANDOFF_SPEF_DIR)/%.spef,$(HANDOFF_CORNERS)) \
+	  | cmp -s - $(HANDOFF_DIR)/database.start \
+	  || { echo "handoff: the layout or its parasitics changed during the run, so the views mix two layouts"; exit 1; }
 	mv $(HANDOFF_DIR)/database.start $(HANDOFF_DIR)/database.txt
 	ls -l $(HANDOFF_DIR)
 
-# Hand-off views of the respin, from the ECO's routed and filled database and its GDS. The respin keeps the
-# base's outline, pins and LEF, so its LEF is compared with that of the base's views, which must have been
-# written from the database that the respin was made on.
+# Check that each corner's SDC gives the project SDC's slack
+	$(MAKE) --no-print-directory handoff-sdc-check
+
+# Hand-off views of the respin, from the ECO's routed and filled database, its DEF and GDS, and the parasitics
+# of the respin's sign-off run. The respin keeps the base's outline, pins and LEF, so its LEF is compared with
+# that of the base's views, which must have been written from the database that the respin was made on.
 HANDOFF_ECO_DIR = $(CURDIR)/build/handoff_eco
+HANDOFF_ECO_SPEF_DIR ?= $(SIGNOFF_OUT)/eco_full/parasitics
 
 handoff-eco:
 	@test -f $(HANDOFF_DIR)/wve.lef && test -f $(HANDOFF_DIR)/database.txt \
@@ -193,8 +245,9 @@ handoff-eco:
 	@base_sum=$$(sha256sum < $(ECO_BASE_DB) | cut -c1-64); \
 	if [ "$$(head -1 $(HANDOFF_DIR)/database.txt | cut -c1-64)" != "$$base_sum" ]; then \
 	  echo "handoff-eco: the base views in $(HANDOFF_DIR) are not of $(ECO_BASE_DB), run make handoff first"; exit 1; fi
-	$(MAKE) --no-print-directory handoff HANDOFF_DIR=$(HANDOFF_ECO_DIR) \
-	  HANDOFF_DB=$(CURDIR)/$(ECO_FLOW)/2_route.odb HANDOFF_GDS=$(CURDIR)/$(ECO_FINAL)/wve.gds
+	$(MAKE) --no-print-directory handoff HANDOFF_DIR=$(HANDOFF_ECO_DIR) HANDOFF_DB=$(abspath $(ECO_FLOW)/2_route.odb) \
+	  HANDOFF_DEF=$(abspath $(ECO_FINAL)/wve.def) HANDOFF_GDS=$(abspath $(ECO_FINAL)/wve.gds) \
+	  HANDOFF_SPEF_DIR=$(HANDOFF_ECO_SPEF_DIR)
 	@if cmp -s $(HANDOFF_DIR)/wve.lef $(HANDOFF_ECO_DIR)/wve.lef; then \
 	  echo "handoff-eco: wve.lef of the respin is the same as the base's ($(HANDOFF_DIR)/wve.lef)"; \
 	else diff $(HANDOFF_DIR)/wve.lef $(HANDOFF_ECO_DIR)/wve.lef | head -20; \

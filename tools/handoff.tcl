@@ -12,9 +12,7 @@ foreach lib $::env(HANDOFF_MACRO_LIBS) {
 read_db $::env(HANDOFF_DB)
 puts "Hand-off: $corner from $::env(HANDOFF_DB)"
 
-# Read the constraints with the tree built; the copy has no driving cells, which would add the slow library's
-# input buffer to every arc of the model
-set ::clock_tree_built 1
+# Read the corner's hand-off SDC without its driving cells
 read_sdc $::env(HANDOFF_SDC)
 
 # Extract the routed wires and write the timing model from them
@@ -29,6 +27,5 @@ report_worst_slack -min
 if {$::env(HANDOFF_FIRST) eq "1"} {
   write_abstract_lef -bloat_occupied_layers $out/wve.lef
   write_verilog $out/wve.v
-  write_sdc $out/wve.sdc
 }
 puts "Hand-off: views for $corner in $out"
