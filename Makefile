@@ -179,9 +179,19 @@ CLOCK_SKEW_MAX_clk ?= 0.30
 CLOCK_INSERTION_MAX_clk ?= 4.46
 CLOCK_SKEW_MAX_hclk ?= 0.10
 CLOCK_SRAM_OFFSET_MAX ?= 0.15
+
+# Spare hclk flops against hclk's functional registers, bounds derived in the specification (Clock tree)
+CLOCK_SPARE_SETUP_CORNER ?= ss_100C_1v60
+CLOCK_SPARE_HOLD_CORNER ?= ff_n40C_1v95
+CLOCK_SPARE_SETUP_MAX_hclk ?= 9.5
+CLOCK_SPARE_LATE_MAX_hclk ?= 0.10
+CLOCK_SPARE_EARLY_MAX_hclk ?= 0.10
 CLOCK_LIMITS = CLOCK_JUDGE_CORNER=$(CLOCK_JUDGE_CORNER) CLOCK_JUDGE_MODE=$(CLOCK_JUDGE_MODE) \
 	CLOCK_SKEW_MAX_clk=$(CLOCK_SKEW_MAX_clk) CLOCK_INSERTION_MAX_clk=$(CLOCK_INSERTION_MAX_clk) \
-	CLOCK_SKEW_MAX_hclk=$(CLOCK_SKEW_MAX_hclk) CLOCK_SRAM_OFFSET_MAX=$(CLOCK_SRAM_OFFSET_MAX)
+	CLOCK_SKEW_MAX_hclk=$(CLOCK_SKEW_MAX_hclk) CLOCK_SRAM_OFFSET_MAX=$(CLOCK_SRAM_OFFSET_MAX) \
+	CLOCK_SPARE_SETUP_CORNER=$(CLOCK_SPARE_SETUP_CORNER) CLOCK_SPARE_HOLD_CORNER=$(CLOCK_SPARE_HOLD_CORNER) \
+	CLOCK_SPARE_SETUP_MAX_hclk=$(CLOCK_SPARE_SETUP_MAX_hclk) CLOCK_SPARE_LATE_MAX_hclk=$(CLOCK_SPARE_LATE_MAX_hclk) \
+	CLOCK_SPARE_EARLY_MAX_hclk=$(CLOCK_SPARE_EARLY_MAX_hclk)
 
 clock-report:
 	mkdir -p $(CLOCK_REPORT_DIR)
@@ -213,6 +223,7 @@ clock-report-bad:
 	  item=$$(sed -n 's/^set expected_failure "\(.*\)"$$/\1/p' $$case); log=$(CLOCK_REPORT_DIR)/$$(basename $$case .tcl).log; \
 	  CLOCK_MODE=func CLOCK_CORNER=tt_025C_1v80 CLOCK_SDC=constraints/wve_func.sdc CLOCK_PARASITICS=spef CLOCK_SPEF_DIR=$(CLOCK_SPEF_DIR) \
 	    CLOCK_TABLE=$(CLOCK_REPORT_DIR)/bad_cases.txt CLOCK_EDIT=$$case $(CLOCK_LIMITS) CLOCK_JUDGE_CORNER=tt_025C_1v80 \
+	    CLOCK_SPARE_SETUP_CORNER=tt_025C_1v80 CLOCK_SPARE_HOLD_CORNER=tt_025C_1v80 \
 	    $(CLOCK_REPORT_CMD) > $$log 2>&1; code=$$?; \
 	  if [ $$code -ne 0 ] && grep -q "^FAIL $$item:" $$log; then echo "$$case: fails on $$item, as it must"; \
 	  else echo "$$case: exit $$code, no FAIL on $$item"; status=1; fi; \
@@ -232,29 +243,95 @@ clock-report-bad:
 
 # Whole sign-off run of one configuration
 # SIGNOFF OPEN and SIGNOFF PARTIAL end with exit 0 but are not signed off, so the step passes on the
-# verdict line SIGNOFF PASS alone, and fails without a verdict line.
+# verdict line SIGNOFF PASS alone, and fails without a verdict line. signoff-verdict judges the log
+# RUN_LOG alone, which may be a recorded one.
 RUN_CONFIG ?= $(SIGNOFF_CONFIG)
 RUN_OUT ?= $(SIGNOFF_OUT)/full
+RUN_LOG ?= $(RUN_OUT).log
+SIGNOFF_VERDICT = verdict=$$(grep '^SIGNOFF ' $(1) | tail -1); \
+	case "$$verdict" in \
+	  "SIGNOFF PASS "*) echo "signoff-run: $(RUN_CONFIG): $$verdict";; \
+	  "") echo "signoff-run: $(RUN_CONFIG): no verdict line in $(1)"; exit 1;; \
+	  *) echo "signoff-run: $(RUN_CONFIG) is not signed off: $$verdict"; exit 1;; \
+	esac
 
-.PHONY: signoff-run signoff-run-bad
+.PHONY: signoff-run signoff-verdict signoff-run-bad
 
 signoff-run:
 	mkdir -p $(dir $(RUN_OUT))
 	signoff run $(RUN_CONFIG) $(SIGNOFF_FLAGS) --out $(RUN_OUT) | tee $(RUN_OUT).log
-	@verdict=$$(grep '^SIGNOFF ' $(RUN_OUT).log | tail -1); \
-	case "$$verdict" in \
-	  "SIGNOFF PASS "*) echo "signoff-run: $(RUN_CONFIG): $$verdict";; \
-	  "") echo "signoff-run: $(RUN_CONFIG): no verdict line in $(RUN_OUT).log"; exit 1;; \
-	  *) echo "signoff-run: $(RUN_CONFIG) is not signed off: $$verdict"; exit 1;; \
-	esac
+	@$(call SIGNOFF_VERDICT,$(RUN_OUT).log)
 
-# A run of the lock check alone ends SIGNOFF PARTIAL and must fail the step
+signoff-verdict:
+	@test -f $(RUN_LOG) || { echo "signoff-run: no log $(RUN_LOG)"; exit 1; }
+	@$(call SIGNOFF_VERDICT,$(RUN_LOG))
+
+# A run of the design check alone ends SIGNOFF PARTIAL and must fail the step. The case takes the design
+# check because it needs no lock: in a checkout with no lock folder beside it, a lock-only run judges
+# nothing and ends SIGNOFF FAIL. SIGNOFF_BAD_LOG gives a recorded log to judge in place of the run, and
+# one that ends SIGNOFF PASS must make this target fail.
+SIGNOFF_BAD_LOG ?=
+
 signoff-run-bad:
 	@log=$(SIGNOFF_OUT)/run_bad.txt; mkdir -p $(SIGNOFF_OUT); \
-	$(MAKE) --no-print-directory signoff-run RUN_OUT=$(SIGNOFF_OUT)/run_bad SIGNOFF_FLAGS="--only lock" > $$log 2>&1; code=$$?; \
+	if [ -n "$(SIGNOFF_BAD_LOG)" ]; then judged="the log $(SIGNOFF_BAD_LOG)"; \
+	  $(MAKE) --no-print-directory signoff-verdict RUN_LOG=$(SIGNOFF_BAD_LOG) > $$log 2>&1; code=$$?; \
+	else judged="a design-only run"; \
+	  $(MAKE) --no-print-directory signoff-run RUN_OUT=$(SIGNOFF_OUT)/run_bad SIGNOFF_FLAGS="--only design" > $$log 2>&1; code=$$?; \
+	fi; \
 	if [ $$code -ne 0 ] && grep -q "is not signed off: SIGNOFF PARTIAL" $$log; then \
-	  echo "signoff-run on a partial run: fails, as it must"; \
-	else tail -5 $$log; echo "signoff-run on a partial run: exit $$code"; exit 1; fi
+	  echo "signoff-run on $$judged: fails on SIGNOFF PARTIAL, as it must"; \
+	else tail -5 $$log; echo "signoff-run on $$judged: exit $$code, not the failure on SIGNOFF PARTIAL"; exit 1; fi
+
+# Hand-off SDC of each corner against the project's SDC, on the finished layout with the sign-off run's
+# parasitics, each SDC in an openroad run of its own. The worst setup and hold slack, the 300 worst
+# endpoints of either SDC and every endpoint must agree within 1 ps. The hand-off SDC must source nothing,
+# call none of the sign-off command's procedures and read without a warning.
+HANDOFF_CHECK_DIR ?= $(HANDOFF_DIR)_check
+HANDOFF_CHECK_SDC_DIR ?= $(HANDOFF_DIR)
+HANDOFF_CHECK_LIMITS = SLACK_TOLERANCE=0.001 SLACK_WORST_COUNT=300
+HANDOFF_CHECK_BAD = tests/cases/handoff_sdc_bad_input_delay.sed
+
+.PHONY: handoff-sdc-check handoff-sdc-check-bad
+
+handoff-sdc-check:
+	mkdir -p $(HANDOFF_CHECK_DIR)
+	rm -f $(HANDOFF_CHECK_DIR)/*.row
+	@status=0; $(MAKE) --no-print-directory -j3 $(addprefix handoff-sdc-check-,$(HANDOFF_CORNERS)) || status=1; \
+	echo "handoff-sdc-check: slack in ns under $(FLOW_SDC) and $(HANDOFF_CHECK_SDC_DIR)/wve_func_CORNER.sdc"; \
+	echo "corner setup_project setup_handoff difference worst_300 all hold_project hold_handoff difference worst_300 all verdict"; \
+	for corner in $(HANDOFF_CORNERS); do cat $(HANDOFF_CHECK_DIR)/$$corner.row 2>/dev/null || echo "$$corner no comparison FAIL"; done \
+	  | tee $(HANDOFF_CHECK_DIR)/slack.txt; \
+	exit $$status
+
+handoff-sdc-check-%:
+	@echo "handoff-sdc-check: $* starts"
+	@sdc=$(HANDOFF_CHECK_SDC_DIR)/wve_func_$*.sdc; log=$(HANDOFF_CHECK_DIR)/handoff_$*.log; \
+	test -f $$sdc || { echo "FAIL input: $$sdc is missing"; exit 1; }; \
+	if grep -nE '^[[:space:]]*source|at_mean_arrival|mean_clock_arrival|clock_tree_built' $$sdc; then \
+	  echo "FAIL sdc: $$sdc sources a file or calls the sign-off command's procedures"; exit 1; fi; \
+	$(call HANDOFF_SLACK,$*) SLACK_SDC=$(FLOW_SDC) SLACK_TREE_BUILT=1 SLACK_TABLE=$(HANDOFF_CHECK_DIR)/project_$*.txt \
+	  $(HANDOFF_SLACK_RUN) > $(HANDOFF_CHECK_DIR)/project_$*.log 2>&1 \
+	  || { tail -5 $(HANDOFF_CHECK_DIR)/project_$*.log; echo "FAIL project: $* could not be timed under $(FLOW_SDC)"; exit 1; }; \
+	$(call HANDOFF_SLACK,$*) SLACK_SDC=$$sdc SLACK_TREE_BUILT=0 SLACK_TABLE=$(HANDOFF_CHECK_DIR)/handoff_$*.txt \
+	  SLACK_AGAINST=$(HANDOFF_CHECK_DIR)/project_$*.txt SLACK_REPORT=$(HANDOFF_CHECK_DIR)/$*.row $(HANDOFF_CHECK_LIMITS) \
+	  $(HANDOFF_SLACK_RUN) > $$log 2>&1; code=$$?; \
+	grep "^FAIL\|^Slack: PASS\|^Slack: .* failures" $$log || tail -3 $$log; \
+	if grep '^\[WARNING STA\|^\[ERROR' $$log; then echo "FAIL sdc: $$sdc reads with warnings"; code=1; fi; \
+	exit $$code
+
+# A copy of the slow corner's hand-off SDC with one input delay changed must fail the comparison on the item
+# that the case names
+handoff-sdc-check-bad:
+	@bad=$(HANDOFF_CHECK_DIR)/bad; corner=ss_100C_1v60; mkdir -p $$bad; \
+	sed -f $(HANDOFF_CHECK_BAD) $(HANDOFF_DIR)/wve_func_$$corner.sdc > $$bad/wve_func_$$corner.sdc || exit 1; \
+	if diff $(HANDOFF_DIR)/wve_func_$$corner.sdc $$bad/wve_func_$$corner.sdc; then echo "$(HANDOFF_CHECK_BAD) changed nothing"; exit 1; fi; \
+	item=$$(sed -n 's/^# expected failure: //p' $(HANDOFF_CHECK_BAD)); \
+	$(MAKE) --no-print-directory handoff-sdc-check-$$corner HANDOFF_CHECK_DIR=$$bad HANDOFF_CHECK_SDC_DIR=$$bad > $$bad/check.log 2>&1; \
+	code=$$?; grep "^FAIL" $$bad/check.log; \
+	if [ $$code -ne 0 ] && grep -q "^FAIL $$item: $$corner:" $$bad/check.log; then \
+	  echo "$(HANDOFF_CHECK_BAD): fails on $$item, as it must"; \
+	else echo "$(HANDOFF_CHECK_BAD): exit $$code, no FAIL on $$item"; exit 1; fi
 
 # Whole sign-off of both revisions from a clean build, with the project's own scripts; outside CI. The
 # base is built first, since the respin is made on its routed database. Every later step runs even when
@@ -283,6 +360,7 @@ signoff:
 	$(MAKE) clock-report || echo clock-report >> $(SIGNOFF_FAILED)
 	$(MAKE) clock-report-bad || echo clock-report-bad >> $(SIGNOFF_FAILED)
 	$(MAKE) handoff || echo handoff >> $(SIGNOFF_FAILED)
+	$(MAKE) handoff-sdc-check-bad || echo handoff-sdc-check-bad >> $(SIGNOFF_FAILED)
 
 # Respin; the copy, synthesis and equivalence go in one call so that the synthesis runs once
 	$(MAKE) eco-src eco-synth eco-eqcheck || echo "eco-src eco-synth eco-eqcheck" >> $(SIGNOFF_FAILED)
@@ -293,6 +371,7 @@ signoff:
 	$(MAKE) gds-xor-bad || echo gds-xor-bad >> $(SIGNOFF_FAILED)
 	$(MAKE) spare-map-eco || echo spare-map-eco >> $(SIGNOFF_FAILED)
 	$(MAKE) spare-map-eco-bad || echo spare-map-eco-bad >> $(SIGNOFF_FAILED)
+	$(MAKE) spare-map-eco-bad-diode || echo spare-map-eco-bad-diode >> $(SIGNOFF_FAILED)
 	$(MAKE) eco-map-bad || echo eco-map-bad >> $(SIGNOFF_FAILED)
 	$(MAKE) gatesim-start || echo gatesim-start >> $(SIGNOFF_FAILED)
 	$(MAKE) gatesim-start-bad || echo gatesim-start-bad >> $(SIGNOFF_FAILED)

@@ -7,7 +7,9 @@ written out. Rows R1 to R14 come from the first check and rows C1 to C6 from
 the second. Rows K1 to K6 come from a check of the clock tree plan
 (specification, Clock tree), and rows P1 to P7 from a check of the respin's
 definition (specification, Respin, and interface specification, CTRL and
-Array port), each given only the requirements and those sections. Each fault is fixed in the specification as it stands. A row stays open
+Array port), each given only the requirements and those sections. Rows S1
+to S7 come from the spare hclk flops of release 1.1 and what their layout
+showed. Each fault is fixed in the specification as it stands. A row stays open
 until the run that covers it has passed; the state names that run.
 
 .. list-table::
@@ -297,11 +299,15 @@ until the run that covers it has passed; the state names that run.
        west 59% of the register area has no hclk spare flop within 150 um,
        as requirement 7 reads for both clocks.
      - medium
-     - None: every hclk register and all hclk logic (the AHB slave and its
-       synchronizers) lies in the east, so an hclk change is made there. The
-       departure stands in the specification (Spare cells) and the README.
-     - spare map (per-kind reach)
-     - open, listed
+     - Every set carries one spare hclk flop on hclk's leaves, hresetn and
+       chain 31 beside its two clk flops (specification, Spare cells and
+       Clock tree); the clock report bounds the spare flops' arrival
+       against hclk's registers.
+     - spare map, reach to a free flop of each clock; clock report, spare
+       hclk rows
+     - closed (base of release 1.1, whole run full of this revision: reach
+       to a free hclk flop and to a free clk flop within 150 um, spare
+       offsets within their bounds; figures in the README)
    * - K4
      - Skew grew 0.07 ns from the builder's bound to global route, and the
        same growth again to the extracted layout would pass the 0.30 ns
@@ -328,6 +334,75 @@ until the run that covers it has passed; the state names that run.
        port skew check compares the registers with the mean.
      - whole sign-off run, timing and clocks
      - closed (fourth whole run: port skew 0.154 ns, setup met in both modes)
+   * - S1
+     - Taking all 260 spare hclk flops onto hclk's tree made the builder
+       build clk two levels deeper on one placement, and the clk figures
+       moved on the new placement: mean insertion 5.46 ns against the
+       4.46 ns target, an SRAM clock pin 0.213 ns after its registers
+       against 0.15 ns.
+     - medium
+     - hclk is built a second time with the spare flops after the first
+       build of both trees, which kept clk at 16 to 20 levels on the first
+       placement tried; on the placement of the 3.5% share the builder
+       still built 19 to 23. No fourth tree attempt was made in this
+       release.
+     - clock report on the whole run's parasitics
+     - open, listed (clock report of the base of release 1.1)
+   * - S2
+     - Repair after placement can take away the slew buffer that let an
+       SRAM input skip its own pin buffer, and leave the pin on a far
+       driver: one such net broke the side-area antenna rule at 1,997
+       against 400 in a whole run.
+     - high
+     - The routed repair applies the pin-buffer rule again (specification,
+       SRAM input pins).
+     - whole sign-off run, antenna
+     - closed (whole run full of release 1.1's base: antenna passed)
+   * - S3
+     - A net that the router passes at exactly the antenna limit fails the
+       sign-off, and a diode added after the routed repair took one net
+       0.02 ns over the slew limit.
+     - medium
+     - Diodes on every net within 10% of the limit, ahead of the routed
+       repair, which counts their load (specification, Routed repair).
+     - whole sign-off run, antenna and electrical
+     - closed (whole run full of release 1.1's base)
+   * - S4
+     - The spare map counted a spare flop as used when a spare antenna
+       diode stood on its scan path, one flop too many on the respin of
+       release 1.0.
+     - low
+     - No antenna diode counts as a load on a scan path.
+     - spare map bad case with a spare diode on a free flop's scan output
+       (seen to fail on the old script)
+     - closed
+   * - S5
+     - The bound on the spare hclk flops' arrival assumes a late change of
+       at most four spare gates across the die and a zero-gate path as the
+       shortest; a change outside that must be timed on its own.
+     - low
+     - Stated with the bound (specification, Clock tree).
+     - none: a stated assumption
+     - open, listed
+   * - S6
+     - A stale repair list of the respin's map named nets of an earlier
+       base when the base changed in the same build folder.
+     - low
+     - The list starts empty whenever the base database changes.
+     - make eco-layout on a new base in a used build folder
+     - closed
+   * - S7
+     - The hand-off's shift-mode constraints still take their port budgets
+       from the sign-off command's procedures, so an integrator's timer
+       cannot read them, and the hand-off SPEF is the layout tool's own
+       extraction, which reads the base's worst setup at ss 0.03 ns below
+       the sign-off's parasitics on release 1.0.
+     - low
+     - The func mode's hand-off SDC reads on its own and is checked against
+       the project's SDC (integration notes, Timing views); the two gaps
+       are stated there.
+     - make handoff-sdc-check and its bad case
+     - open, listed
    * - P1
      - "After reset the respin behaves as the base" is false: Change A has
        no enable, so an equal-cost word with old flip bit 1 is coded

@@ -78,11 +78,12 @@ Clocks
        crossings.
 
 Both clocks run at 25 MHz in scan shift. The port budgets are external
-delays from the clock edge at the block's clock pin, so the bridge and the
-array must be clocked from the same clk tree with their insertion
-balanced to the block's pin. Inside the block the clk tree enters from the
-east and the bridge port registers take an early branch, so the block's
-clock insertion is part of the block's budget.
+delays counted from the mean clock arrival at the block's registers
+(specification, Clock tree), not from the block's clock pins, so the
+block's clock insertion costs the ports nothing. The bridge and the array
+must be clocked from the same clk tree, with their insertion balanced to
+the mean insertion of the block's registers. The hand-off SDC gives that
+arrival as the clock pin of one register at each corner (Timing views).
 
 Resets
 ------
@@ -204,8 +205,8 @@ the two GDS files, ``make gds-xor``).
      - as the base, apart from the coding of equal-cost words
    * - Views that differ
      - 
-     - GDS, netlist, SPEF and Liberty (the changed paths' delays); LEF and
-       SDC are the same
+     - GDS, netlist, SPEF and Liberty (the changed paths' delays), and the
+       reference pins of the SDC files; the LEF is the same
 
 Firmware that never sets CTRL bit 3 sees the same cancel behaviour from
 both revisions. Data already in the array reads back correctly on either
@@ -242,8 +243,50 @@ repository.
    * - SPEF
      - extracted parasitics of each revision per corner
    * - SDC
-     - constraints of the func and shift modes
+     - constraints of the func mode for each corner, complete and without
+       the input drivers (Timing views)
 
 The SRAM macros have typical Liberty only, so any figure in these views
 that rests on their paths is an estimate. A map of the spare cells that
 remain after the respin comes with the respin's views.
+
+Timing views
+------------
+
+The hand-off holds two SDC files for each corner, both for the func mode.
+The port budgets in them count from the clock pin of the register nearest
+the mean clock arrival at that corner. A different register is nearest at
+each corner, so you must use each file at its own corner only.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - File
+     - Use
+   * - ``wve_func_<corner>.sdc``
+     - timing the block on its own, with ``wve.v``, ``wve_<corner>.spef``
+       and the corner's libraries
+   * - ``wve_func_views_<corner>.sdc``
+     - the same constraints without the input drivers, which goes with
+       ``wve_<corner>.lib`` at the chip level, since the model was written
+       from it
+
+Each file is complete. It sources no other file and calls no procedure of
+the project's sign-off, so any SDC timer reads it. Its reference pins are
+the ones that the sign-off timing chose on the same layout and parasitics.
+``make handoff`` checks this at every corner with the sign-off run's
+parasitics, where each ``wve_func_<corner>.sdc`` must give the same setup
+and hold slack as the project's constraints at every endpoint, within 1 ps
+(``make handoff-sdc-check``).
+
+At the chip level the block is timed by its Liberty models. Each model's
+input arcs start at the block's pins, because its SDC has no drivers, so
+the chip's own drivers give the input slew. The views file states the
+clocks, exceptions, loads and derates that the model assumes, and the
+chip's own SDC constrains the paths to and from the block.
+
+The SPEF files are the layout tool's own extraction, not the sign-off
+run's, so slack timed with them differs a little from the signed-off
+figures. The shift mode has no hand-off SDC yet, because its constraints
+still take their port budgets from the sign-off command's procedures.

@@ -791,7 +791,9 @@ Scan
 ~~~~
 
 Full scan uses the kit's scan flops in 32 chains, chains 0 to 30 on clk and
-chain 31 on hclk, at most 1,000 flops a chain. The chains are stitched by
+chain 31 on hclk, at most 1,000 flops a chain. Chain 31 holds hclk's 94
+functional registers and the 260 spare hclk flops, 354 flops that run in
+four bands across the die. The chains are stitched by
 location after the first global placement, so scan_out is tied low in the
 RTL. The clock gates are the kit's sdlclkp with SCE on scan_en. They gate
 the lane target and mask loads, entry-table writes, encoder stages and
@@ -955,9 +957,14 @@ therefore fixes that at the gate:
    the registers on its port-0 inputs and read data is delayed by
    sky130_fd_sc_hd__clkbuf_2 cells in front of the pin, so that the read
    capture and the macro's setup see the same clock.
-#. hclk reaches its 110 registers through the builder's tree under the
-   same bound. The AHB slave's registers stand by the east pins, and the
-   spare sets' hclk flops spread over the east 1.4 mm (x from 2,550 um).
+#. hclk reaches its 94 functional registers and the 260 spare hclk flops
+   through the builder's tree under the same bound. The AHB slave's
+   registers stand by the east pins, and the spare flops stand in every
+   set across the die, up to 3.9 mm from them. The spare flops are taken
+   off hclk while the builder builds both trees, and hclk is then built
+   again with them, because with hclk leaves all over the die the builder
+   built clk two levels deeper (18 to 22 against 16 to 20 stages) and
+   about 0.6 ns later on the same placement.
 
 The builder's tree is built of inverters and buffers from sizes 1 to 16 on
 met3 and met4, with a non-default rule on its upper half. The farthest
@@ -1021,6 +1028,32 @@ balanced to 33 ps, but each tap then had to delay its directly clocked
 registers to its slowest gated branch, and the taps ended 1.0 ns apart at
 6.5 ns of insertion (same run record).
 
+The hclk skew target covers the functional registers alone. The clock
+report also gives each spare hclk flop's arrival against the mean arrival
+of those registers (offset = spare - mean), with bounds taken from the
+worst path that a late change could build with a spare in the west, where
+no hclk logic is.
+
+* Setup at ss. The longest such path runs from the westmost spare across
+  the die to the AHB slave, or back. It takes the flop's clock-to-output
+  (0.63 ns), a repeated wire across the die (6.6 ns, which the hresetn
+  path from the east pins to the westmost spare flop takes, hold buffers
+  included), four spare gates (2.0 ns), the setup time (0.63 ns) and the
+  setup uncertainty (0.30 ns), 10.2 ns of hclk's 20 ns. The offset must
+  therefore stay within 9.5 ns either way, which leaves 0.3 ns for the
+  functional registers' own spread.
+* Hold at ff. The shortest path wires a spare straight to a neighbouring
+  hclk flop, spare or functional, with no gate between them. It holds while
+  the capture clock is less than 0.205 ns later than the launch clock: the
+  clock-to-output at ff (0.20 ns), plus the flop's negative hold time
+  (0.055 ns), less the hold uncertainty (0.05 ns). Every offset must stay
+  within 0.10 ns either way at ff, so that no two hclk flops differ by
+  more than that.
+
+The delays were read on this revision's finished layout with the flow's
+wire estimate. A late change whose path is shorter, or holds more gates,
+must be timed on its own.
+
 The clock report measures these targets on the final layout at every
 corner and mode and fails the whole sign-off target where one is missed.
 The plan's figures at global route were 4.24 ns mean insertion at ss with
@@ -1048,13 +1081,20 @@ because the pin's net reaches the driver's diffusion only through met4. The
 router's own check credits that diffusion and misses it. Every SRAM input
 that lies more than 40 um from its driver is therefore driven by a buffer
 placed beside the pin, with both the buffer and its net kept from repair.
-The layout of this revision has 375 such pins.
+The routed repair applies the rule again, because repair after placement
+can take away a slew buffer that stood beside a pin and leave the pin on a
+far driver. In the release 1.1 layout, 20 pins were buffered again there;
+one of them had broken the side-area rule at a ratio of 1,997 against 400.
 
 Routed repair
 ~~~~~~~~~~~~~
 
 After detailed routing, timing, slew and hold are repaired once more on
 parasitics extracted from the routes, and the changed nets are routed again.
+Ahead of that repair, every net within 10% of the antenna limit gets a
+diode, because the sign-off fails a ratio of exactly 400 that the router
+passes, and the repair then counts the diodes' load. A diode added after the
+repair once took a net 0.02 ns over the slew limit.
 The repair aims at 0.25 ns of setup slack, because the sign-off extraction
 read the worst paths about 0.2 ns slower than the flow's own final report,
 and at 40% under the slew limit, because the sign-off read up to 5% more
@@ -1064,23 +1104,38 @@ Spare cells
 ~~~~~~~~~~~
 
 A spare set holds two each of NAND2, NOR2, XOR2, MUX2, INV and BUF, two
-antenna diodes left unconnected, two resettable scan flops (sdfrtp_1, reset
-pin on the domain's reset) and a tie cell, 154 um2 in all. The flops sit on
-the leaves of clk, and of hclk in the east, and on the scan chains. The sets
-stand on a square grid, each in the middle of its square, and together take
-3% of the cell area::
+antenna diodes left unconnected, three resettable scan flops (sdfrtp_1) and a
+tie cell, 185 um2 in all. Two of the flops sit on the leaves of clk with
+their reset pin on the synchronized rst_n, and the third on the leaves of
+hclk with its reset pin on hresetn, so that every set offers a flop of
+either clock. All three are on the scan chains. A set keeps two clk flops
+because the respin takes five clk flops by the far lanes, and a set that
+gives one still has the other. The sets stand on a square grid, each in the
+middle of its square::
 
-   pitch = sqrt(open core area * set area / (0.03 * cell area)), at most 200 um
+   pitch = sqrt(open core area * set area / (share * cell area)), at most 200 um
 
-A set then reaches every spot of its square within pitch / sqrt(2), which is
-141 um at the 200 um limit. At the planned size the open core (core less
-macros) is 3.92 mm2, the pitch 129 um, the reach 92 um and the count about
-234 sets. Squares that fall on a macro lose their set, so each macro
+Here the cell area is that of the first placement, before the repairs and
+the tree add about a third to it, and the share is 3.5%, so that the sets
+take about 3% of the final cell area. At 3% of the first placement the
+pitch of the 185 um2 set was 152 um, and two lanes of the respin found no
+set within 135 um of their iteration registers with a free OR gate (the
+respin's map on that layout); 3.5% keeps the 141 um pitch that the sets of
+two flops had. A set then reaches every spot of its square within
+pitch / sqrt(2), which is 141 um at the 200 um limit. At the planned size
+the open core (core less macros) is 3.92 mm2, the pitch 130 um, the reach
+92 um and the count about 230 sets. Squares that fall on a macro lose their set, so each macro
 channel takes sets of its own along its middle at the grid pitch. A set in
 a 60 um channel reaches 147 um along it, so a 480 um channel needs at least
 two. The narrow port-1 channels hold no cells, and their tie cells stand
-north of the row. Reach is measured on the placed design by the spare reach
-script, not inferred from the pitch.
+north of the row. Wherever the first placement leaves a cell more than
+120 um from every set, a set is added at that cell. The layout has 260 sets
+at a pitch of 140.9 um, 22 of them in channels and 5 added for cells out of
+reach.
+
+Reach is measured on the final layout by the spare map, not inferred from
+the pitch: from every logic cell to the nearest set, and to the nearest free
+flop of each clock, each against 150 um, on the base and after the respin.
 
 The two respin changes are planned into the layout. Change A needs about 3
 spare gates a word next to each word's compare. Change B adds a control

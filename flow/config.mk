@@ -33,7 +33,8 @@ export OUTLINE_UTILIZATION = 55
 export OUTLINE_ASPECT      = 2.5
 export OUTLINE_MARGIN      = 10
 export OUTLINE_WIDENING    = 5
-export SPARE_SHARE         = 3
+# A set of three flops at 3.5% of the first placement's cells keeps the grid that the respin's lane gating needs
+export SPARE_SHARE         = 3.5
 export PRE_FLOORPLAN_TCL   = $(FLOW_DIR)/floorplan.tcl
 export POST_FLOORPLAN_TCL  = $(FLOW_DIR)/scan_swap.tcl
 

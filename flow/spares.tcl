@@ -10,13 +10,13 @@ set site [[lindex [$block getRows] 0] getSite]
 set row_height [expr {double([$site getHeight]) / $dbu}]
 set halo $::env(MACRO_HALO)
 
-# Contents of a set: gates, antenna diodes and resettable scan flops
+# Contents of a set: gates, antenna diodes and resettable scan flops, two on clk and one on hclk
 set gate_kinds {nand2_2 nand2_2 nor2_2 nor2_2 xor2_1 xor2_1 mux2_1 mux2_1 inv_2 inv_2 buf_2 buf_2}
 set diode_kinds {diode_2 diode_2}
 set flop_kind sdfrtp_1
-set flops_per_domain 2
+set flop_domains {clk clk hclk}
 set set_area 0.0
-foreach kind [concat $gate_kinds $diode_kinds [lrepeat $flops_per_domain $flop_kind] conb_1] {
+foreach kind [concat $gate_kinds $diode_kinds [lrepeat [llength $flop_domains] $flop_kind] conb_1] {
   set master [$db findMaster sky130_fd_sc_hd__$kind]
   set set_area [expr {$set_area + double([$master getWidth]) * [$master getHeight] / ($dbu * $dbu)}]
 }
@@ -180,7 +180,6 @@ foreach inst [$block getInsts] {
 set clock_nets [dict create clk [port_root_net clk] hclk [port_root_net hclk]]
 set reset_nets [dict create clk [domain_reset_net clk] hclk [domain_reset_net hclk]]
 set scan_enable [$block findNet scan_en]
-set east_edge [expr {$core_x1 - $column_pitch}]
 
 proc spare_cell {name kind x y} {
   set block [ord::get_db_block]
@@ -223,18 +222,18 @@ foreach location $locations {
     set diode_x [expr {$diode_x + 1}]
     incr gate_count
   }
-  set domains [expr {$x > $east_edge ? {clk hclk} : {clk}}]
   set flop_x $x
-  foreach domain $domains {
-    for {set index 0} {$index < $flops_per_domain} {incr index} {
-      set inst [spare_cell ${prefix}_flop_${domain}_$index $flop_kind $flop_x [expr {$row_y - $row_height}]]
-      [$inst findITerm CLK] connect [dict get $clock_nets $domain]
-      [$inst findITerm RESET_B] connect [dict get $reset_nets $domain]
-      [$inst findITerm D] connect $tie_net
-      [$inst findITerm SCE] connect $scan_enable
-      set flop_x [expr {$flop_x + double([[$inst getMaster] getWidth]) / $dbu}]
-      incr flop_count
-    }
+  set indices [dict create]
+  foreach domain $flop_domains {
+    dict incr indices $domain
+    set index [expr {[dict get $indices $domain] - 1}]
+    set inst [spare_cell ${prefix}_flop_${domain}_$index $flop_kind $flop_x [expr {$row_y - $row_height}]]
+    [$inst findITerm CLK] connect [dict get $clock_nets $domain]
+    [$inst findITerm RESET_B] connect [dict get $reset_nets $domain]
+    [$inst findITerm D] connect $tie_net
+    [$inst findITerm SCE] connect $scan_enable
+    set flop_x [expr {$flop_x + double([[$inst getMaster] getWidth]) / $dbu}]
+    incr flop_count
   }
   incr set_index
 }

@@ -10,6 +10,7 @@ set dbu [$block getDbUnitsPerMicron]
 set pin_buffer_distance 40.0
 set pin_offset [expr {$::env(MACRO_HALO) + 3.0}]
 set inserted 0
+set ::sram_pin_nets {}
 foreach macro [$block getInsts] {
   if {![[$macro getMaster] isBlock]} {
     continue
@@ -17,7 +18,7 @@ foreach macro [$block getInsts] {
   lassign [box_um [$macro getBBox]] macro_x0 macro_y0 macro_x1 macro_y1
   foreach iterm [$macro getITerms] {
     set net [$iterm getNet]
-    if {$net eq "NULL" || ![$iterm isInputSignal] || [$net getSigType] ne "SIGNAL"
+    if {$net eq "NULL" || ![$iterm isInputSignal] || [$net getSigType] ne "SIGNAL" || [$net isDoNotTouch]
         || [regexp {^clk} [[$iterm getMTerm] getName]]} {
       continue
     }
@@ -48,9 +49,11 @@ foreach macro [$block getInsts] {
       [list [expr {$macro_y1 - $pin_y}] $pin_x [expr {$macro_y1 + $pin_offset}]]]
     lassign [lindex [lsort -real -index 0 $sides] 0] - buffer_x buffer_y
     set pin [get_pins -of_objects [get_cells [$macro getName]] -filter "name == [[$iterm getMTerm] getName]"]
+    lappend ::sram_pin_nets [$net getName]
     set buffer [insert_buffer -buffer_cell sky130_fd_sc_hd__buf_2 -load_pins $pin \
       -location [list $buffer_x $buffer_y] -buffer_name sram_pin_buffer -net_name sram_pin_net]
     set_dont_touch [list [get_full_name $buffer] [get_full_name [get_nets -of_objects $pin]]]
+    lappend ::sram_pin_nets [get_full_name [get_nets -of_objects $pin]]
     incr inserted
   }
 }

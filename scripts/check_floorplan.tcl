@@ -15,7 +15,9 @@ set top_edge_window {0.7 1.6}
 set macro_keep_out 1.0
 set spare_reach 150.0
 set spare_pitch_limit 200.0
+set spare_share_target 3.5
 set spare_share_window {2.0 4.5}
+set spare_flop_domains {clk clk hclk}
 set chain_count 32
 set chain_limit 1000
 set scan_enable_fanout_limit 64
@@ -75,7 +77,7 @@ report [expr {[setting OUTLINE_MARGIN] ne "" && [setting OUTLINE_MARGIN] >= $rou
 report [expr {[setting SCAN_CHAIN_COUNT] == $chain_count}] "scan chain count" "SCAN_CHAIN_COUNT = [setting SCAN_CHAIN_COUNT]"
 report [expr {[setting SCAN_CHAIN_MAX] ne "" && [setting SCAN_CHAIN_MAX] <= $chain_limit}] "scan chain limit" "SCAN_CHAIN_MAX = [setting SCAN_CHAIN_MAX]"
 report [expr {[setting SPARE_PITCH_MAX] ne "" && [setting SPARE_PITCH_MAX] <= $spare_pitch_limit}] "spare pitch" "SPARE_PITCH_MAX = [setting SPARE_PITCH_MAX]"
-report [expr {[setting SPARE_SHARE] == 3}] "spare share" "SPARE_SHARE = [setting SPARE_SHARE]"
+report [expr {[setting SPARE_SHARE] == $spare_share_target}] "spare share" "SPARE_SHARE = [setting SPARE_SHARE]"
 report [expr {[setting GPL_TIMING_DRIVEN] == 1}] "timing-driven placement" "GPL_TIMING_DRIVEN = [setting GPL_TIMING_DRIVEN]"
 report [expr {[setting CORNERS] eq "slow fast" && [string match *ss_100C_1v60* [setting SLOW_LIB_FILES]]
   && [string match *ff_* [setting FAST_LIB_FILES]]}] "corners" "CORNERS = [setting CORNERS]"
@@ -475,6 +477,7 @@ set centers {}
 set channel_sets 0
 foreach index [dict keys $sets] {
   set kinds {}
+  set domains {}
   set xs {}
   set ys {}
   foreach inst [dict get $sets $index] {
@@ -488,9 +491,10 @@ foreach index [dict keys $sets] {
       set domain [clock_domain $inst]
       set reset_net [[$inst findITerm RESET_B] getNet]
       if {$domain ni {clk hclk} || ($domain eq "clk" && ![synchronized_reset $reset_net])
-          || ($domain eq "hclk" && (![port_reset $reset_net hresetn] || [lindex $xs end] < $core_x0 + 0.75 * $core_width))} {
+          || ($domain eq "hclk" && ![port_reset $reset_net hresetn])} {
         lappend bad_flops [$inst getName]
       }
+      lappend domains $domain
     } else {
       if {$has_attributes && ![$inst isDoNotTouch]} {
         lappend touchable [$inst getName]
@@ -515,12 +519,15 @@ foreach index [dict keys $sets] {
       lappend incomplete "$index:$kind"
     }
   }
+  if {[lsort $domains] ne $spare_flop_domains} {
+    lappend bad_flops "set $index flops on [lsort $domains]"
+  }
   lappend centers [list [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}] \
     [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]]
 }
 report [expr {[dict size $sets] > 0 && ![llength $incomplete]}] "spare sets" "[dict size $sets] sets; incomplete: [lrange $incomplete 0 5]"
 report [expr {![llength $loose_inputs]}] "spare inputs" "gate inputs tied low, diodes unconnected; wrong: [lrange [lsort -unique $loose_inputs] 0 5]"
-report [expr {![llength $bad_flops]}] "spare flops" "clocked from clk with the synchronized rst_n, or from hclk in the east with hresetn; wrong: [lrange $bad_flops 0 5]"
+report [expr {![llength $bad_flops]}] "spare flops" "two on clk with the synchronized rst_n and one on hclk with hresetn in every set; wrong: [lrange $bad_flops 0 5]"
 if {$has_attributes} {
   report [expr {![llength $touchable]}] "spare dont_touch" "[llength $touchable] spare gates without dont_touch"
 } else {

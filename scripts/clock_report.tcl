@@ -14,17 +14,20 @@ proc stop {item detail} {
 # Sections of the table, each kept in a file of its own beside it until the table is written
 set sections {
   tree {Insertion delay, skew and slew at the clock pins, midway between early and late arrival}
+  spare {Earliest and latest spare flop of hclk against the mean arrival of its functional registers (offset = spare - mean)}
   sram {SRAM clock pin against the mean arrival of the registers on its port-0 inputs and read data (offset = SRAM - mean)}
   power {Clock power: the report_power Clock group (tree buffers, inverters and clock gates with the nets that they drive)}
   holds {Hold buffers that timing repair added (instances hold<N>), from the layout}
   verdicts {Judged figures}
 }
 set tree_format "%-6s %-13s %-5s %-9s %6s %7s %7s %7s %7s %7s %7s %5s  %s"
+set spare_format "%-6s %-13s %-5s %-5s %9s %6s %7s %8s %9s  %s"
 set sram_format "%-6s %-13s %-5s %7s %9s %6s %7s %7s %9s %8s %7s  %s"
 set power_format "%-6s %-13s %11s %12s %10s %8s %9s %6s"
-set verdict_format "%-6s %-13s %-16s %9s %8s %7s  %s"
+set verdict_format "%-6s %-13s %-22s %9s %8s %7s  %s"
 set headers [dict create \
   tree [format $tree_format mode corner clock kind pins min_ns mean_ns max_ns skew_ns slew_ns limit_ns over worst_slew_pin] \
+  spare [format $spare_format mode corner clock side registers spares mean_ns spare_ns offset_ns spare_pin] \
   sram [format $sram_format mode corner clock sram_ns registers inputs outputs mean_ns offset_ns limit_ns verdict macro] \
   power [format $power_format mode corner internal_mw switching_mw leakage_uw clock_mw design_mw share] \
   verdicts [format $verdict_format mode corner item figure_ns limit_ns verdict note]]
@@ -100,9 +103,12 @@ proc existing {item path} {
   return $path
 }
 
-# Judge a figure against its limit at the judging corner and mode
-proc judge {item figure limit note} {
-  if {$::mode ne $::judge_mode || $::corner ne $::judge_corner} {
+# Judge a figure against its limit in the judging mode, at the judging corner unless another is given
+proc judge {item figure limit note {judge_corner ""}} {
+  if {$judge_corner eq ""} {
+    set judge_corner $::judge_corner
+  }
+  if {$::mode ne $::judge_mode || $::corner ne $judge_corner} {
     return
   }
   lappend ::judged $item
@@ -254,6 +260,34 @@ foreach name [dict keys $edges] {
   }
 }
 
+# Read the spare flop limits and the corners that judge them
+# Only hclk's spare flops are counted apart from its functional registers, and clk's stay in its register
+# rows. A spare limit for any other clock stops the report, since it would never be judged.
+set spare_clocks {hclk}
+foreach variable [lsort [array names ::env -regexp {^CLOCK_SPARE_(SETUP|LATE|EARLY)_MAX_}]] {
+  regexp {^CLOCK_SPARE_(?:SETUP|LATE|EARLY)_MAX_(.+)$} $variable -> name
+  if {$name ni $spare_clocks} {
+    stop input "$variable names no clock whose spare flops are judged ($spare_clocks)"
+  }
+}
+foreach name $spare_clocks {
+  if {![dict exists $edges $name]} {
+    stop clocks "$name, whose spare flops are judged, is no clock of $sdc"
+  }
+  set spare_setup_max($name) [limit CLOCK_SPARE_SETUP_MAX_$name]
+  set spare_late_max($name) [limit CLOCK_SPARE_LATE_MAX_$name]
+  set spare_early_max($name) [limit CLOCK_SPARE_EARLY_MAX_$name]
+}
+foreach variable {CLOCK_SPARE_SETUP_CORNER CLOCK_SPARE_HOLD_CORNER} {
+  set value [setting $variable]
+  if {![file isfile [file join [setting PDK_ROOT] sky130A libs.ref sky130_fd_sc_hd lib sky130_fd_sc_hd__$value.lib]]} {
+    stop input "$variable is $value, a corner without a cell Liberty file"
+  }
+}
+set spare_setup_corner [setting CLOCK_SPARE_SETUP_CORNER]
+set spare_hold_corner [setting CLOCK_SPARE_HOLD_CORNER]
+puts "Judging spare flops of $spare_clocks for setup at $spare_setup_corner and for hold at $spare_hold_corner in mode $judge_mode"
+
 # Collect limits on clock paths: design, clock, port and pin, rise and fall alike
 set design_limit {}
 set clock_limits [dict create]
@@ -377,19 +411,37 @@ if {[catch {
       fail "$name propagation" "the clock is ideal after the constraints"
     }
     lassign [trace_clock $clock] network nets drivers registers macros others
+
+    # Set the spare flops apart from the functional registers
+    set spares {}
+    if {$name in $spare_clocks} {
+      set functional {}
+      foreach sink $registers {
+        if {[string match spare_* [get_full_name [get_cells -of_objects [lindex $sink 0]]]]} {
+          lappend spares $sink
+        } else {
+          lappend functional $sink
+        }
+      }
+      set registers $functional
+    }
     set inverted_sinks 0
-    foreach sink [concat $registers $macros] {
+    foreach sink [concat $registers $spares $macros] {
       incr inverted_sinks [lindex $sink 1]
     }
-    puts "-- $name: [llength $network] network pins, [llength $registers] register and [llength $macros] SRAM clock pins\
-      ($inverted_sinks inverted), [llength $others] other loads"
+    set spare_text [expr {$name in $spare_clocks ? "[llength $spares] spare flop, " : ""}]
+    puts "-- $name: [llength $network] network pins, [llength $registers] register, $spare_text[llength $macros] SRAM\
+      clock pins ($inverted_sinks inverted), [llength $others] other loads"
     if {![llength $registers]} {
-      fail "$name sinks" "no register clock pins reached"
+      fail "$name sinks" "no [expr {$name in $spare_clocks ? "functional " : ""}]register clock pins reached"
+    }
+    if {$name in $spare_clocks && ![llength $spares]} {
+      fail "$name spares" "no spare flop clock pins (spare_*) reached"
     }
 
     # Compare the traced sinks with the timer's registers of the clock
     set traced [dict create]
-    foreach sink [concat $registers $macros] {
+    foreach sink [concat $registers $spares $macros] {
       dict set traced [get_full_name [lindex $sink 0]] 1
     }
     set timer_pins [all_registers -clock $clock -edge_triggered -clock_pins]
@@ -431,9 +483,10 @@ if {[catch {
 
     # Measure insertion delay at the sinks
     set edge [dict get $edges $name]
-    foreach kind {registers macros} {
+    foreach kind {registers spares macros} {
       set delays {}
       set missing {}
+      set arrivals($kind) {}
       foreach sink [set $kind] {
         lassign $sink pin inverted
         set arrival [insertion_delay $pin $inverted $edge]
@@ -443,7 +496,8 @@ if {[catch {
         }
         set delay [expr {([lindex $arrival 0] + [lindex $arrival 1]) / 2}]
         lappend delays $delay
-        if {$kind eq "registers"} {
+        lappend arrivals($kind) [list [get_full_name $pin] $delay]
+        if {$kind ne "macros"} {
           dict set register_arrival [get_full_name [get_cells -of_objects $pin]] [list $name $delay]
         } else {
           lappend macro_arrival [list $name [get_full_name $pin] $pin $delay]
@@ -467,12 +521,12 @@ if {[catch {
       fail "$name slew limit" "the constraints set no slew limit for clock paths"
     }
     set groups [dict create]
-    foreach kind {registers macros} {
+    foreach kind {registers spares macros} {
       foreach sink [set $kind] {
         dict set groups [get_full_name [lindex $sink 0]] $kind
       }
     }
-    foreach group {registers macros tree} {
+    foreach group {registers spares macros tree} {
       set worst($group) {- - -}
       set over_count($group) 0
     }
@@ -504,9 +558,13 @@ if {[catch {
     # Print and record the rows
     set measured(tree) {- - - -}
     set pin_count(registers) [llength $registers]
+    set pin_count(spares) [llength $spares]
     set pin_count(macros) [llength $macros]
-    set pin_count(tree) [expr {[llength $network] - $pin_count(registers) - $pin_count(macros)}]
-    foreach {group label} {registers register macros sram tree tree} {
+    set pin_count(tree) [expr {[llength $network] - $pin_count(registers) - $pin_count(spares) - $pin_count(macros)}]
+    foreach {group label} {registers register spares spare macros sram tree tree} {
+      if {$group eq "spares" && $name ni $spare_clocks} {
+        continue
+      }
       set values [list $mode $corner $name $label $pin_count($group)]
       foreach value [concat $measured($group) [lrange $worst($group) 0 1]] {
         if {[string is double -strict $value]} {
@@ -526,6 +584,50 @@ if {[catch {
       judge "$name skew" $skew $skew_max($name) "over [llength $registers] registers"
       if {[info exists insertion_max($name)]} {
         judge "$name insertion" $mean $insertion_max($name) "mean of [llength $registers] registers"
+      }
+    }
+
+    # Compare the earliest and latest spare flop with the mean of the functional registers
+    if {$name in $spare_clocks} {
+      set checks [list \
+        "$name spare setup late" $spare_setup_corner $spare_setup_max($name) \
+        "$name spare setup early" $spare_setup_corner $spare_setup_max($name) \
+        "$name spare hold late" $spare_hold_corner $spare_late_max($name) \
+        "$name spare hold early" $spare_hold_corner $spare_early_max($name)]
+      if {[llength $arrivals(registers)] && [llength $arrivals(spares)]} {
+        set mean [lindex $measured(registers) 1]
+        set offsets [lsort -real -index 2 [lmap entry $arrivals(spares) {
+          list {*}$entry [expr {[lindex $entry 1] - $mean}]
+        }]]
+        set extremes [dict create late [lindex $offsets end] early [lindex $offsets 0]]
+        foreach side {late early} {
+          lassign [dict get $extremes $side] pin_name delay offset
+          set row [format $spare_format $mode $corner $name $side [llength $arrivals(registers)] [llength $arrivals(spares)]\
+            [format %.3f $mean] [format %.3f $delay] [format %+.3f $offset] $pin_name]
+          puts $row
+          record spare $row
+        }
+
+        # Judge the latest offset as it is, and the earliest by how far it lies before the mean
+        foreach {item check_corner check_limit} $checks {
+          set side [lindex $item end]
+          lassign [dict get $extremes $side] pin_name delay offset
+          set figure [expr {$side eq "late" ? $offset : -$offset}]
+          set side_word [expr {$side eq "late" ? "later" : "earlier"}]
+          judge $item $figure $check_limit "$side_word than the mean at $pin_name" $check_corner
+        }
+      } else {
+        foreach side {late early} {
+          set row [format $spare_format $mode $corner $name $side [llength $arrivals(registers)] [llength $arrivals(spares)]\
+            - - - -]
+          puts $row
+          record spare $row
+        }
+        foreach {item check_corner check_limit} $checks {
+          if {$mode eq $judge_mode && $corner eq $check_corner} {
+            fail $item "no [expr {[llength $arrivals(registers)] ? "spare flop" : "functional register"}] arrivals to compare at $corner $mode"
+          }
+        }
       }
     }
   }

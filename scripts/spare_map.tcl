@@ -1,14 +1,14 @@
 # Spare-cell map of the final layout
 
 # Limits and contents of a set
+# A flop is a kind of its own for each clock domain that its name gives (spare_<N>_flop_<domain>_<i>).
 set spare_reach 150.0
 set spare_share_window {2.0 4.5}
 set gate_kinds {nand2 nor2 xor2 mux2 inv buf}
-set kinds [concat $gate_kinds {diode flop tie}]
-set expected_count [dict create nand2 2 nor2 2 xor2 2 mux2 2 inv 2 buf 2 diode 2 tie 1]
+set kinds [concat $gate_kinds {diode clk_flop hclk_flop tie}]
+set expected_count [dict create nand2 2 nor2 2 xor2 2 mux2 2 inv 2 buf 2 diode 2 clk_flop 2 hclk_flop 1 tie 1]
 set expected_master [dict create nand2 nand2_2 nor2 nor2_2 xor2 xor2_1 mux2 mux2_1 inv inv_2 buf buf_2 \
-  diode diode_2 flop sdfrtp_1 tie conb_1]
-set flops_per_domain 2
+  diode diode_2 clk_flop sdfrtp_1 hclk_flop sdfrtp_1 tie conb_1]
 
 # Check helpers
 source [file join [file dirname [info script]] check_helpers.tcl]
@@ -56,9 +56,11 @@ if {[info exists ::env(MAP_EDIT)] && $::env(MAP_EDIT) ne ""} {
 }
 
 # Tell antenna diodes of the repair from spare diodes
+proc is_diode {iterm} {
+  return [expr {[[[$iterm getInst] getMaster] getType] eq "CORE_ANTENNACELL"}]
+}
 proc is_antenna {iterm} {
-  set inst [$iterm getInst]
-  return [expr {[[$inst getMaster] getType] eq "CORE_ANTENNACELL" && ![string match spare_* [$inst getName]]}]
+  return [expr {[is_diode $iterm] && ![string match spare_* [[$iterm getInst] getName]]}]
 }
 
 # Sort the instances: macros, spares, logic; fill, decap and taps are left out
@@ -82,7 +84,12 @@ foreach inst [$block getInsts] {
   }
   set name [$inst getName]
   if {[string match spare_* $name]} {
-    if {[regexp {^spare_(\d+)_(nand2|nor2|xor2|mux2|inv|buf|diode|flop|tie)(_|$)} $name -> index kind]} {
+    if {[regexp {^spare_(\d+)_flop_([a-z]+)_\d+$} $name -> index domain]} {
+      set kind ${domain}_flop
+    } elseif {![regexp {^spare_(\d+)_([a-z0-9]+)(_|$)} $name -> index kind]} {
+      set kind ""
+    }
+    if {$kind in $kinds} {
       dict lappend sets $index [list $kind $inst]
     } else {
       lappend strays $name
@@ -99,7 +106,8 @@ puts [format "Found %d macros, %d spare sets, %d logic cells (%d of them antenna
   [llength $macros] [dict size $sets] [llength $logic] $antenna_count]
 
 # Class a spare free or used. A spare flop stays free while its Q feeds only the scan path
-# (buffers, then a scan input or scan_out); antenna diodes of the repair count as no load.
+# (buffers, then a scan input or scan_out). The antenna repair connects spare diodes to scan nets as
+# well as its own, so no diode on that path counts as a load; a spare diode there is still used.
 puts "Classing spare cells"
 proc scan_only {net} {
   set pending [list $net]
@@ -120,7 +128,7 @@ proc scan_only {net} {
         continue
       }
       set inst [$iterm getInst]
-      if {[[$iterm getMTerm] getName] eq "SCD" || [is_antenna $iterm]} {
+      if {[[$iterm getMTerm] getName] eq "SCD" || [is_diode $iterm]} {
         continue
       }
       if {[string match spare_* [$inst getName]] || ![is_buffer $inst]} {
@@ -174,13 +182,10 @@ foreach index [lsort -integer [dict keys $sets]] {
     }
   }
   dict for {kind count} $expected_count {
-    if {![dict exists $counts $kind] || [dict get $counts $kind] != $count} {
-      lappend faults "[expr {[dict exists $counts $kind] ? [dict get $counts $kind] : 0}] $kind"
+    set found [expr {[dict exists $counts $kind] ? [dict get $counts $kind] : 0}]
+    if {$found != $count} {
+      lappend faults "$found [string map {_ " "} $kind]"
     }
-  }
-  set flops [expr {[dict exists $counts flop] ? [dict get $counts flop] : 0}]
-  if {$flops != $flops_per_domain && $flops != 2 * $flops_per_domain} {
-    lappend faults "$flops flops"
   }
   set tie_net [expr {$tie eq "" ? "NULL" : [[$tie findITerm LO] getNet]}]
   if {$tie_net eq "NULL"} {
@@ -207,7 +212,7 @@ foreach index [lsort -integer [dict keys $sets]] {
       }
       set pin [[$iterm getMTerm] getName]
       set net [$iterm getNet]
-      switch $kind {
+      switch -glob $kind {
         diode {
           if {$net ne "NULL"} {
             set in_use 1
@@ -227,7 +232,7 @@ foreach index [lsort -integer [dict keys $sets]] {
             set in_use 1
           }
         }
-        flop {
+        *_flop {
           if {$pin eq "D" && ($net eq "NULL" || $net ne $tie_net)} {
             set in_use 1
           } elseif {$pin eq "Q" && $net ne "NULL" && ![scan_only $net]} {
@@ -387,6 +392,7 @@ set farthest [list 0.0 "" 0 0 ""]
 set farthest_free [list 0.0 "" 0 0 ""]
 foreach kind $kinds {
   set farthest_kind($kind) [list 0.0 "" 0 0 ""]
+  set beyond_kind($kind) 0
 }
 foreach inst $logic {
   lassign [box $inst] x0 y0 x1 y1
@@ -407,6 +413,9 @@ foreach inst $logic {
       set kind_nearest [list $distance $index]
     } else {
       set kind_nearest [nearest_set $x $y $kind_buckets($kind) $kind_centers($kind) $spare_reach]
+    }
+    if {[lindex $kind_nearest 0] > $spare_reach} {
+      incr beyond_kind($kind)
     }
     if {[lindex $kind_nearest 0] > [lindex $farthest_kind($kind) 0]} {
       set farthest_kind($kind) [list [lindex $kind_nearest 0] [$inst getName] $x $y [lindex $kind_nearest 1]]
@@ -431,6 +440,14 @@ proc describe {farthest} {
 report [expr {$beyond == 0 && [llength $all_centers] && [llength $logic]}] "spare reach" \
   [format "%d of %d logic cells beyond %.0f um; farthest %s" $beyond [llength $logic] $spare_reach [describe $farthest]]
 
+# Judge the reach to a free flop of each clock
+foreach kind {clk_flop hclk_flop} {
+  set label [string map {_ " "} $kind]
+  report [expr {$beyond_kind($kind) == 0 && [llength $kind_centers($kind)] && [llength $logic]}] "$label reach" \
+    [format "%d of %d logic cells beyond %.0f um of a free %s; farthest %s" \
+      $beyond_kind($kind) [llength $logic] $spare_reach $label [describe $farthest_kind($kind)]]
+}
+
 # Measure the share: spare area over logic and spare area
 set share [expr {$logic_area + $spare_area > 0 ? 100 * $spare_area / ($logic_area + $spare_area) : 0}]
 report [expr {$share >= [lindex $spare_share_window 0] && $share <= [lindex $spare_share_window 1]}] "spare share" \
@@ -450,7 +467,7 @@ set used_total 0
 set by_kind {}
 foreach kind $kinds {
   lassign [dict get $totals $kind] free_count used_count
-  lappend by_kind "$kind $free_count/$used_count"
+  lappend by_kind "[string map {_ " "} $kind] $free_count/$used_count"
   incr free_total $free_count
   incr used_total $used_count
 }
@@ -465,7 +482,7 @@ lappend summary [format "Reach: farthest logic cell %s; from a set with a free g
   [describe $farthest] [describe $farthest_free]]
 foreach kind $kinds {
   set kind_reach [expr {[lindex $farthest_kind($kind) 4] eq "" ? "none left" : [describe $farthest_kind($kind)]}]
-  lappend summary "Reach to a free $kind: $kind_reach"
+  lappend summary "Reach to a free [string map {_ " "} $kind]: $kind_reach"
 }
 lappend summary [format "Share: %.2f%%, %.0f um2 of spares over %.0f um2 of logic (%d cells, %d of them antenna diodes) and spares" \
   $share $spare_area [expr {$logic_area + $spare_area}] [llength $logic] $antenna_count]
@@ -480,13 +497,16 @@ if {[info exists ::env(MAP_TABLE)] && $::env(MAP_TABLE) ne ""} {
   puts $table "# Generated by scripts/spare_map.tcl from $design_path; do not edit."
   puts $table "# x, y: centre of the set (middle of its cells), um. Counts by kind: free/used. Status: free, partly"
   puts $table "# (partly used) or used. A cell is used when an input has left the set's tie net or its output drives a load."
+  puts $table "# clk_flop, hclk_flop: the scan flops on clk and on hclk."
   foreach line $summary {
     puts $table "# $line"
   }
-  puts $table [format "%-5s %8s %8s  %-8s %s status" set x y location [join [lmap kind $kinds {format %-5s $kind}] " "]]
+  set widths [lmap kind $kinds {expr {max(5, [string length $kind])}}]
+  puts $table [format "%-5s %8s %8s  %-8s %s status" set x y location \
+    [join [lmap kind $kinds width $widths {format %-*s $width $kind}] " "]]
   foreach row $set_rows {
     lassign $row index x y cells - status location
-    set columns [lmap cell $cells {format %-5s [join $cell /]}]
+    set columns [lmap cell $cells width $widths {format %-*s $width [join $cell /]}]
     puts $table [format "%-5s %8.1f %8.1f  %-8s %s %s" $index $x $y $location [join $columns " "] $status]
   }
   close $table
