@@ -138,6 +138,13 @@ for {set round 1} {$round <= 8} {incr round} {
   }
   route_nets $violating
 }
+# Bridge in metal alone what the diodes leave: a clock net that the router moved as a neighbour kept a met3
+# run that no spare diode cured, since a diode joins the net only through the lower layers
+if {[check_antennas] > 0} {
+  repair_antennas -jumper_only
+  detailed_route -output_drc $::env(ECO_OUT)/route_drc.rpt {*}$route_args
+  puts "eco route: metal bridges tried on the nets that still break the rule"
+}
 set antenna_count [check_antennas -report_file $out_dir/antennas.rpt]
 check [expr {$antenna_count == 0}] antennas "$antenna_count nets break the rule, [llength $used_diodes] spare diodes used"
 foreach line $used_diodes {
