@@ -59,6 +59,7 @@ bench:
 # Protocol models, outside CI
 -include model/model.mk
 include eco/rtl.mk
+include tools/mutant_proof.mk
 
 # Mutants through the sign-off command
 mutants:
@@ -377,6 +378,8 @@ signoff:
 	$(MAKE) gatesim-start-bad || echo gatesim-start-bad >> $(SIGNOFF_FAILED)
 	$(MAKE) eco-eqcheck-routed || echo eco-eqcheck-routed >> $(SIGNOFF_FAILED)
 	$(MAKE) flop-copy-merge-bad || echo flop-copy-merge-bad >> $(SIGNOFF_FAILED)
+	$(MAKE) eco-mutant16-proof-bad || echo eco-mutant16-proof-bad >> $(SIGNOFF_FAILED)
+	$(MAKE) eco-mutant16-proof || echo eco-mutant16-proof >> $(SIGNOFF_FAILED)
 	$(MAKE) handoff-eco || echo handoff-eco >> $(SIGNOFF_FAILED)
 
 # Report the failed steps

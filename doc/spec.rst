@@ -984,34 +984,47 @@ sign-off adds, these figures are about 0.2 ns lower than the sign-off's.
      - Target
      - Stock tree (third whole run)
      - Designed tree (fourth whole run)
+     - Release 1.1 base (whole run full)
    * - clk mean insertion (ns)
      - at most 4.46
      - 4.463
      - 4.284
+     - 5.458, missed
    * - clk register skew (ns)
      - at most 0.30
      - 0.469
      - 0.375, missed
+     - 0.340, missed
    * - SRAM clock pin against its registers (ns)
      - within 0.15
      - -0.066 to +0.120
      - +0.018 to +0.100
+     - +0.077 to +0.213, missed
    * - hclk register skew (ns)
      - at most 0.10
      - 0.037
      - 0.049
+     - 0.090 (functional registers)
+   * - Spare hclk flops against hclk's registers (ns)
+     - within 9.5 at ss, 0.10 at ff
+     - -
+     - -
+     - -0.008 to +0.182; at ff -0.017 to +0.052
    * - Worst clock slew, any corner and mode (ns)
      - at most 0.75
      - 0.512
      - 0.418
+     - 0.427
    * - Hold buffers in the layout
      - fewer than the stock tree
      - 7,117
      - 5,111
+     - 5,946
    * - Clock power at ss (mW)
      - reported
      - 33.4
      - 39.2
+     - 45.7
 
 The skew target is missed. At global route the tree read 0.27 ns, and
 routing and extraction added 0.10 ns, most of it in a few leaf clusters
@@ -1083,7 +1096,7 @@ that lies more than 40 um from its driver is therefore driven by a buffer
 placed beside the pin, with both the buffer and its net kept from repair.
 The routed repair applies the rule again, because repair after placement
 can take away a slew buffer that stood beside a pin and leave the pin on a
-far driver. In the release 1.1 layout, 20 pins were buffered again there;
+far driver. In the release 1.1 layout, 22 pins were buffered again there;
 one of them had broken the side-area rule at a ratio of 1,997 against 400.
 
 Routed repair

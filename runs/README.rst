@@ -200,3 +200,31 @@ Each row is a run that decided something; its record is the file named.
      - 0 router, 0 DRC; layer XOR PASS
      - die 6.30 mm2; respin 0 cells added, moved, resized or removed
      - release_1.0.rst
+   * - Release 1.1 trial: spare hclk flops at a 3% share (236 sets)
+     - base GDS, whole sign-off stopped after the antenna check
+     - +0.33 flow estimate
+     -
+     -
+     -
+     - antenna: 2 nets (an SRAM input at 1,996.8 against 400)
+     - respin map -0.51 at closure (no set near lanes 2 and 7)
+     - spare_hclk_1.1.rst
+   * - Release 1.1 base, whole run full (3.5% share, hclk built again with
+       its spares)
+     - base GDS, sign-off (SIGNOFF PASS)
+     - +0.327 (slow corner)
+     - 0
+     - +0.160 (fast corner)
+     -
+     - 0 router, 0 DRC
+     - die 6.30 mm2, 59.4%; 260 spare sets, 3.24%
+     - spare_hclk_1.1.rst, signoff_1.1_excerpt.txt
+   * - Release 1.1 respin, whole run eco_full (map changed for the new base)
+     - respin GDS, sign-off (SIGNOFF PASS)
+     - +0.090 (slow corner)
+     - 0
+     - +0.156 (fast corner)
+     -
+     - 0 router, 0 DRC; frozen 7 of 7 keep items, 0 changes; layer XOR PASS
+     - 124 spare cells, 13 diodes; 0 cells added, moved, resized or removed
+     - spare_hclk_1.1.rst, signoff_1.1_excerpt.txt

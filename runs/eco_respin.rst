@@ -299,6 +299,18 @@ the mutant set the read data register to X at each write. No test at the
 ports can catch it, so it is listed as equivalent in effect, with this
 argument, rather than given a test.
 
+For release 1.1 the argument was put to the equivalence checker as a run
+in the repository: ``make eco-mutant16-proof`` compares the mutated
+patched copy with the patched RTL at every port from reset, with the SRAM
+macros as black boxes and scan held off, and writes
+``runs/eco_mutant16_proof.txt``. The proof ended undecided: the checker's
+search for a relation between the registers used up its budget (1,800 s,
+and 7,200 s in a longer trial), with no proof and no counterexample. The
+target fails on that outcome, so mutant 16 stays open and listed. Its bad
+case, ``make eco-mutant16-proof-bad``, passes: a mutant line found twice
+is refused, and with ``we`` stuck at 1 the checker finds a difference at
+``arr_reset_amp[3]`` 49 clk edges after reset.
+
 The changed-path slack table of ``make eco-report`` (``build/eco/report``)
 times each changed point to the registers that the point's RTL names, and
 it misses paths through the scheduler's cancel compare; it is kept as a

@@ -7,7 +7,7 @@ import sys
 STATEMENT = re.compile(r'^[ \t]*(sky130_fd_sc_hd__\w+)\s+(\\\S+|[\w$]+)\s*\((.*?)\);[ \t]*\n', re.M | re.S)
 CONNECTION = re.compile(r'\.(\w+)\(\s*(\\\S+\s|[^()\s]+(?:\s*\[\d+\])?)?\s*\)')
 BUFFER = re.compile(r'sky130_fd_sc_hd__(buf|bufbuf|clkbuf|dlygate4sd\d|dlymetal6s\d+s|clkdlybuf4s\d+)_\d+$')
-INVERTER = re.compile(r'sky130_fd_sc_hd__(inv|clkinv|bufinv)_\d+$')
+INVERTER = re.compile(r'sky130_fd_sc_hd__(inv|clkinv|clkinvlp|bufinv)_\d+$')
 OUTPUTS = {'X', 'Y', 'Q', 'Q_N', 'GCLK', 'HI', 'LO', 'COUT', 'SUM'}
 
 
