@@ -222,3 +222,31 @@ first failed in its gate-copy merge, which did not know the tree's
 ``clkinvlp`` inverters as inverters; with them added it passed, and so did
 the base's ``make eqcheck-routed``. Excerpts of both whole runs are in
 ``runs/signoff_1.1_excerpt.txt``.
+
+Checks changed for this release
+-------------------------------
+
+The spare map counted a spare flop as used when a spare antenna diode sat
+on its scan output, one flop too many on the respin of release 1.0. The
+bad case ``make spare-map-eco-bad-diode`` puts a diode of set 104 on the
+scan output of the free flop ``spare_97_flop_clk_1``. Run with the script
+of commit 55a47ed on release 1.0's base, it failed as the fix requires::
+
+   Connected spare_104_diode_1468/DIODE to spare_97_flop_clk_1_scan_q, the scan output of spare_97_flop_clk_1
+   bad_diode: sets not free and spares used: 97 partly 104 partly, 2 used; expected 104 partly, 1 used
+
+The fixed script counts 105 spares used on release 1.0's respin, as the ECO
+map took, and 141 on release 1.1's, as the map, the route and the tie
+cells use.
+
+``make signoff-run-bad`` now runs the design check alone, which needs no
+lock, and expects SIGNOFF PARTIAL with a failing step. Given the recorded
+log ``runs/signoff_respin_full4_excerpt.txt``, which ends SIGNOFF PASS, it
+failed as it must::
+
+   signoff-run on the log runs/signoff_respin_full4_excerpt.txt: exit 0, not the failure on SIGNOFF PARTIAL
+
+The hand-off SDC check of the base of release 1.1 (``make handoff``) gave
+0.000 ns between the project's SDC and each corner's hand-off SDC, at the
+worst setup (+0.327 ns at ss) and hold (+0.160 ns at ff) and at every
+endpoint; its bad case, an input delay raised by 0.01 ns, fails on setup.
