@@ -228,3 +228,13 @@ Each row is a run that decided something; its record is the file named.
      - 0 router, 0 DRC; frozen 7 of 7 keep items, 0 changes; layer XOR PASS
      - 124 spare cells, 13 diodes; 0 cells added, moved, resized or removed
      - spare_hclk_1.1.rst, signoff_1.1_excerpt.txt
+   * - Release 1.1: make signoff SIGNOFF_FLAGS=--release in a clean clone of
+       8797825
+     - both GDS, release sign-off (base and respin SIGNOFF PASS)
+     - +0.327 base, +0.090 respin (slow corner)
+     - 0
+     - +0.160 base, +0.156 respin (fast corner)
+     -
+     - 0 router, 0 DRC; layer XOR PASS
+     - die 6.30 mm2; respin 0 cells added, moved, resized or removed
+     - release_1.1.rst
