@@ -1185,6 +1185,212 @@ draw 34.4 mA, for which 1.6 um straps need a pitch of at most 125 um. At
 set from the block's power, which is 200.5 mW on the workload in the first
 whole sign-off run, and the drop is measured by the sign-off run.
 
+Power
+-----
+
+The engine must draw at most 195 mW on the testbench's sustained workload
+at tt_025C_1v80, in both revisions, with each SRAM macro taken to draw the
+5 mW of the Power grid section on top of its Liberty power. The sign-off
+measures the figure (``power_mw``) on the final netlist with its extracted
+parasitics, and both sign-off configurations hold it as a goal. Release 1.1
+drew 217.1 mW, so the target is 10% below it.
+
+Where the power goes
+~~~~~~~~~~~~~~~~~~~~
+
+``make power-breakdown`` groups the sign-off's table of instance power by
+kind of cell and by unit. In release 1.1 the clock network took about
+95 mW of the 162 mW that the design's own cells draw, counting the trees,
+the gates and the flops, and the 11 macros took 22.8 mW of Liberty power
+besides their 55 mW.
+
+.. list-table:: Release 1.1 base, workload at tt_025C_1v80 (power check of
+   the base rebuilt from commit 8797825, run record "Power of release 1.2")
+   :header-rows: 1
+   :widths: 52 18 15
+
+   * - Group
+     - Instances
+     - mW
+   * - SRAM macros, Liberty power and 5 mW each
+     - 11
+     - 77.8
+   * - clk tree buffers and inverters
+     - 5,944
+     - 45.8
+   * - Functional flops clocked in every cycle
+     - 7,761
+     - 40.2
+   * - Timing repair buffers and inverters
+     - 38,843
+     - 29.7
+   * - Other logic
+     - 47,509
+     - 10.6
+   * - hclk tree
+     - 166
+     - 3.4
+   * - Spare flops
+     - 780
+     - 3.3
+   * - Gated functional flops
+     - 16,012
+     - 3.0
+   * - Clock gates
+     - 889
+     - 2.8
+   * - Hold buffers
+     - 5,946
+     - 0.6
+
+A flop clocked in every cycle draws about 5.2 uW at 108 MHz, almost all of
+it in its clock pin, whether its data changes or not. A gated flop draws
+about 0.2 uW, and a clock gate about 3 uW. Each SRAM macro draws 2.07 mW in
+its port-0 clock pin on every clock, selected or not, since its Liberty
+model gives the same internal power for every state of csb0 and web0.
+The always-clocked flops are mostly wide data registers that load every
+cycle, or load under an enable through a hold mux, and are read only in
+the cycles that a valid flag marks.
+
+Clock gating
+~~~~~~~~~~~~
+
+Each group below gets the kit's scan clock gate behind ``wve_clock_gate``,
+with SCE on scan_en, so that every gate is open in shift mode and the
+chains shift through it. Each enable is one that the logic already
+computes, or a register that precedes the group's valid flag, and it comes
+from registers with a reset or from an input port. A group's registers
+keep the value that they held in release 1.1 in every cycle in which a
+reader looks at them, so nothing changes at the ports. The last column
+estimates the saving at 5.0 uW a flop for the share of cycles with the
+gate closed, less about 3 uW for each gate.
+
+.. list-table:: Clock gates of release 1.2
+   :header-rows: 1
+   :widths: 18 30 10 30 12
+
+   * - Unit
+     - Registers
+     - Flops
+     - Enable
+     - Saving (mW)
+   * - Lanes
+     - Fail count pipeline (word flags and half counts, column, quarter
+       and half sums), a gate per stage
+     - 2,256
+     - check_pipe[0] to check_pipe[3], the stage's own valid bit
+     - 10.9
+   * - Lanes
+     - Line fields (addr, set and reset amplitude) and the log entry
+     - 512
+     - the load or next-iteration condition, and the log condition, that
+       already select their hold muxes
+     - 2.4
+   * - Host read
+     - Decoded read data, forward hold register, response data, read
+       queue addresses and entries
+     - 944
+     - ret_valid, the hold load, the response load and taken
+     - 2.8
+   * - Pulse gather
+     - Array write data and enable registers, a gate per word column
+     - 528
+     - any select bit in the column's grant copy, or in its copy of the
+       cycle before
+     - 1.3
+   * - Pulse gather
+     - Array read data register
+     - 264
+     - arr_rvalid at the port
+     - 0.7
+   * - Line buffer
+     - Macro address and write data registers, a gate per macro
+     - 320
+     - the macro's next chip enable
+     - 1.1
+   * - Line buffer, fail log
+     - Read data capture in the SRAM wrappers of 256 x 32
+     - 288
+     - read_q, the wrapper's own read flag
+     - 1.0
+   * - Host write
+     - Bridge write data, address and last pin registers
+     - 273
+     - br_wr_valid at the port
+     - 1.2
+   * - Scheduler
+     - Read return owner memory (16 x 9)
+     - 144
+     - the push of a read command
+     - 0.5
+
+The write data and enable registers of the pulse gather return to zero in
+the cycle after a grant ends. Their gate therefore stays open for one cycle
+after the last select bit, through a flop per column that holds whether any
+select bit was set in the cycle before, and a closed gate can only hold
+zeros. That flop and the grant copy are reset by the core reset, so the
+registers start at zero. Each stage of the fail count pipeline loads in
+the cycle that its check_pipe bit marks, and is read only in the next,
+where the following stage, the empty flag (check_pipe[1]) or the count
+(check_pipe[4]) takes it.
+
+Left clocked in every cycle are the control state machines, the pointers,
+the entry table's per-entry state (its next state depends on six events,
+so its enable would repeat the next-state logic for 64 entries for about
+2 mW) and registers of fewer than 16 flops.
+
+SRAM clocks
+~~~~~~~~~~~
+
+Each macro's port-0 clock is gated in its wrapper by its own clock gate,
+whose enable is the registered chip enable that drives csb0. A macro idle
+in a cycle therefore sees no clock edge in that cycle, and its inputs and
+dout0 stay as they were. The first access after an idle stretch is
+unchanged: the chip enable register is set one cycle ahead, the gate's
+latch opens in the low phase before the access edge, and the falling edge
+that returns the read follows the clock, since the gate's output falls
+with it. Port 1 stays unused, with its clock tied low and csb1 high. The
+saving is 2.07 mW a macro times its share of idle cycles: the line buffer's
+eight macros are selected in about a third of the cycles on the workload,
+the region table's two macros once a line and the fail log's macro almost
+never, about 17.5 mW in all.
+
+A gated macro clock pin is one more gated branch of clk. The tree builder
+balances it with the registers, and the SRAM alignment step delays it where
+it still arrives early, as before.
+
+Clock tree and repair
+~~~~~~~~~~~~~~~~~~~~~
+
+With the groups above behind gates, about 2,200 functional flops, 780
+spare flops, 11 gated SRAM pins and about 1,000 gates remain clk's direct
+sinks, against about 9,400 in release 1.1. The gated branches' buffers
+switch only in the cycles that their gate passes. The tree's power is
+therefore expected to fall by about a third, about 15 mW, which is the least
+certain of the estimates. The tree settings follow from the run record "Clock tree depth of
+release 1.2", which finds why release 1.1 built clk 19 to 23 stages deep.
+
+The timing repair is not changed by this plan. The repair's nets that draw
+the most are ranked in the same run record, by power and length, with the
+changes in placement or repair settings that would cut them.
+
+.. list-table:: Estimate, workload at tt_025C_1v80
+   :header-rows: 1
+   :widths: 60 20
+
+   * - Change
+     - mW
+   * - Release 1.1
+     - 217.1
+   * - Register clock gates
+     - -21.9
+   * - SRAM clock gates
+     - -17.5
+   * - clk tree
+     - about -15
+   * - Release 1.2, estimate
+     - about 163
+
 Lane count
 ----------
 
