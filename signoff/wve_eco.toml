@@ -39,3 +39,8 @@ max = 0
 [[goal]]
 figure = "cells_resized"
 max = 0
+
+# Workload power at the typical corner, 10% below release 1.1's 217.1 mW (specification, Power)
+[[goal]]
+figure = "power_mw"
+max = 195
