@@ -9,7 +9,9 @@ the second. Rows K1 to K6 come from a check of the clock tree plan
 definition (specification, Respin, and interface specification, CTRL and
 Array port), each given only the requirements and those sections. Rows S1
 to S7 come from the spare hclk flops of release 1.1 and what their layout
-showed. Each fault is fixed in the specification as it stands. A row stays open
+showed. Rows W1 to W5 come from a check of the power plan of release 1.2
+(specification, Power), given the requirements, the specification and the
+plan before the RTL changed. Each fault is fixed in the specification as it stands. A row stays open
 until the run that covers it has passed; the state names that run.
 
 .. list-table::
@@ -464,3 +466,58 @@ until the run that covers it has passed; the state names that run.
        before and after the patch is reported by the respin's run record.
      - respin run record, changed-path slack
      - closed: Change B takes 73 spare cells, of which 49 are lane gating and 16 carry the bit; the worst setup path of the respin is Change A's word 1 compare through its MUX2 into the coded word, +0.221 ns at sign-off (whole run eco_full3), against +2.11 ns for the same endpoint in the base by the project's own timing of both layouts (runs/eco_respin.rst)
+   * - W1
+     - The clock gates need scan_en in the lane control, the scheduler and
+       the top, whose lines Change B's patch also edits. The copy step
+       applies a patch only without offset, so on the new RTL the respin
+       has no source, netlist or layout, and its power goal cannot be met.
+     - high
+     - Release 1.2 is a new frozen base (specification, RTL freeze). Both
+       RTL patches are made again against it, and the respin's map,
+       closure and frozen check run again on the new base.
+     - make eco-src and the respin's whole sign-off on the base of release 1.2
+     - open until the respin's whole run
+   * - W2
+     - Gating the bridge write pin registers with br_wr_valid and the
+       array read register with arr_rvalid puts the port's enable on gate
+       copies whose clock comes about 0.56 ns before their registers, with
+       the gate's setup on top, over up to 2.7 mm of wire. The bridge path
+       to those registers was the block's worst in release 1.1.
+     - medium
+     - Both groups stay clocked in every cycle (1.9 mW given up). No
+       enable comes from an input port. A layout of the draft with both
+       gates read -0.453 ns from br_wr_data[148] to its pin register at
+       global route.
+     - the base's whole sign-off, slack
+     - open until the base's whole run
+   * - W3
+     - The gate in front of each SRAM clock pin adds about 0.3 ns at ss.
+       The alignment step only delays early pins, and release 1.1 already
+       had a pin 0.213 ns late, so no step brings back a late pin.
+     - medium
+     - The tree builder balances each gate's output as a gated branch, and
+       the clock report judges each pin against the registers on its
+       inputs and read data. A late pin stays a listed miss.
+     - clock report of the base's whole run
+     - open until the clock report
+   * - W4
+     - The pulse gather's flop that keeps the pin gate open for the cycle
+       after a grant has no effect that the testbench sees, because the
+       interface lets those pins hold any value between pulse commands. A
+       mutant on it would survive the held testbench.
+     - low
+     - None in the design: the flop keeps the pins returning to zero as in
+       release 1.1. The mutant draw of the new RTL did not land on it (30
+       of 30 and 20 of 20 caught); a draw that does is listed.
+     - mutants on the new RTL
+     - closed as a listed weakness
+   * - W5
+     - The plan's figures were wrong in places: 162 mW for the standard
+       cells (139.3 mW), 17.5 mW for the SRAM gates (17.0 mW from the
+       Liberty clock energy), the gates counted without their copies per
+       region, and the two run records it cites did not exist.
+     - low
+     - Figures corrected in the specification; run records "Power of
+       release 1.2" and "Clock tree depth of release 1.2" written.
+     - the run records
+     - open until both records are in

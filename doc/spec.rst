@@ -1199,10 +1199,10 @@ Where the power goes
 ~~~~~~~~~~~~~~~~~~~~
 
 ``make power-breakdown`` groups the sign-off's table of instance power by
-kind of cell and by unit. In release 1.1 the clock network took about
-95 mW of the 162 mW that the design's own cells draw, counting the trees,
-the gates and the flops, and the 11 macros took 22.8 mW of Liberty power
-besides their 55 mW.
+kind of cell and by unit. In release 1.1 the standard cells drew 139.3 mW,
+of which the clock network took 98.5 mW, counting both trees, the gates
+and every flop. The 11 macros drew 22.8 mW of Liberty power besides the
+55 mW assumed for them.
 
 .. list-table:: Release 1.1 base, workload at tt_025C_1v80 (power check of
    the base rebuilt from commit 8797825, run record "Power of release 1.2")
@@ -1259,7 +1259,7 @@ Each group below gets the kit's scan clock gate behind ``wve_clock_gate``,
 with SCE on scan_en, so that every gate is open in shift mode and the
 chains shift through it. Each enable is one that the logic already
 computes, or a register that precedes the group's valid flag, and it comes
-from registers with a reset or from an input port. A group's registers
+from registers with a reset, never from an input port. A group's registers
 keep the value that they held in release 1.1 in every cycle in which a
 reader looks at them, so nothing changes at the ports. The last column
 estimates the saving at 5.0 uW a flop for the share of cycles with the
@@ -1298,11 +1298,6 @@ gate closed, less about 3 uW for each gate.
      - any select bit in the column's grant copy, or in its copy of the
        cycle before
      - 1.3
-   * - Pulse gather
-     - Array read data register
-     - 264
-     - arr_rvalid at the port
-     - 0.7
    * - Line buffer
      - Macro address and write data registers, a gate per macro
      - 320
@@ -1313,11 +1308,6 @@ gate closed, less about 3 uW for each gate.
      - 288
      - read_q, the wrapper's own read flag
      - 1.0
-   * - Host write
-     - Bridge write data, address and last pin registers
-     - 273
-     - br_wr_valid at the port
-     - 1.2
    * - Scheduler
      - Read return owner memory (16 x 9)
      - 144
@@ -1329,10 +1319,25 @@ the cycle after a grant ends. Their gate therefore stays open for one cycle
 after the last select bit, through a flop per column that holds whether any
 select bit was set in the cycle before, and a closed gate can only hold
 zeros. That flop and the grant copy are reset by the core reset, so the
-registers start at zero. Each stage of the fail count pipeline loads in
+registers start at zero. The interface specification lets these pins
+hold any value between pulse commands, and the testbench looks at them
+only with a pulse command, so the open cycle is never seen by the
+testbench. It is kept so that the pins return to zero as in release 1.1,
+and a mutant that holds the extra flop at zero would survive the
+testbench. Each stage of the fail count pipeline loads in
 the cycle that its check_pipe bit marks, and is read only in the next,
 where the following stage, the empty flag (check_pipe[1]) or the count
 (check_pipe[4]) takes it.
+
+The bridge write pin registers (273 flops, br_wr_valid) and the array read
+data register (264 flops, arr_rvalid) stay clocked in every cycle, although
+their valid flags would serve as enables. A gate copy takes its clock about
+0.56 ns before its registers at ss (gate and two leaf stages), and its
+enable must meet the gate's setup, so an enable straight from the port
+would have about 0.9 ns less than the 4.76 ns that the bridge budget
+leaves the pin register, over wires of up to 2.7 mm to the far copies. The
+bridge data path was the block's worst in release 1.1. Both registers are
+also pin registers, which the Pipeline section places right at the port.
 
 Left clocked in every cycle are the control state machines, the pointers,
 the entry table's per-entry state (its next state depends on six events,
@@ -1353,21 +1358,28 @@ with it. Port 1 stays unused, with its clock tied low and csb1 high. The
 saving is 2.07 mW a macro times its share of idle cycles: the line buffer's
 eight macros are selected in about a third of the cycles on the workload,
 the region table's two macros once a line and the fail log's macro almost
-never, about 17.5 mW in all.
+never. From the Liberty clock energy (9.59 and 9.39 pJ an edge) this is
+8 x 2.07 mW x 2/3, 2 x 2.03 mW x 23/24 and 2.07 mW, about 17.0 mW in all.
 
-A gated macro clock pin is one more gated branch of clk. The tree builder
-balances it with the registers, and the SRAM alignment step delays it where
-it still arrives early, as before.
+A gated macro clock pin is one more gated branch of clk, and the gate adds
+about 0.3 ns at ss in front of the pin. The tree builder balances the gate's
+output like any other gated branch, and the SRAM alignment step then delays
+a pin that still arrives early, as before. No step can advance a pin that
+arrives late, so the clock report judges each pin against the registers on
+its inputs and read data, whichever branch clocks them, and a pin more
+than 0.15 ns late stays a listed miss until the tree is built again.
 
 Clock tree and repair
 ~~~~~~~~~~~~~~~~~~~~~
 
-With the groups above behind gates, about 2,200 functional flops, 780
-spare flops, 11 gated SRAM pins and about 1,000 gates remain clk's direct
-sinks, against about 9,400 in release 1.1. The gated branches' buffers
+With the groups above behind gates, about 2,800 functional flops, 520
+spare clk flops and the gates remain clk's direct sinks. The gates are
+about 560 in the RTL and about 1,250 once they are copied for each clock
+region, against about 900 in release 1.1, whose 7,761 always-clocked flops
+hung on the tree directly. The gated branches' buffers
 switch only in the cycles that their gate passes. The tree's power is
 therefore expected to fall by about a third, about 15 mW, which is the least
-certain of the estimates. The tree settings follow from the run record "Clock tree depth of
+certain of the estimates. The 350 more gate copies draw about 1 mW. The tree settings follow from the run record "Clock tree depth of
 release 1.2", which finds why release 1.1 built clk 19 to 23 stages deep.
 
 The timing repair is not changed by this plan. The repair's nets that draw
@@ -1383,13 +1395,15 @@ changes in placement or repair settings that would cut them.
    * - Release 1.1
      - 217.1
    * - Register clock gates
-     - -21.9
+     - -20.0
    * - SRAM clock gates
-     - -17.5
+     - -17.0
+   * - More gate copies
+     - +1.0
    * - clk tree
      - about -15
    * - Release 1.2, estimate
-     - about 163
+     - about 166, and 181 with no saving in the tree
 
 Lane count
 ----------
