@@ -7,6 +7,7 @@ include tools/flow.mk
 include tools/flow_laypnr.mk
 include tools/flow_eco.mk
 include scripts/xor.mk
+include scripts/power.mk
 
 SIGNOFF_CONFIG = signoff/wve.toml
 SIGNOFF_ECO_CONFIG = signoff/wve_eco.toml
@@ -284,14 +285,15 @@ signoff-run-bad:
 	  echo "signoff-run on $$judged: fails on SIGNOFF PARTIAL, as it must"; \
 	else tail -5 $$log; echo "signoff-run on $$judged: exit $$code, not the failure on SIGNOFF PARTIAL"; exit 1; fi
 
-# Hand-off SDC of each corner against the project's SDC, on the finished layout with the sign-off run's
-# parasitics, each SDC in an openroad run of its own. The worst setup and hold slack, the 300 worst
+# Hand-off SDC of each mode and corner against the project's SDC, on the finished layout with the sign-off
+# run's parasitics, each SDC in an openroad run of its own. The worst setup and hold slack, the 300 worst
 # endpoints of either SDC and every endpoint must agree within 1 ps. The hand-off SDC must source nothing,
 # call none of the sign-off command's procedures and read without a warning.
 HANDOFF_CHECK_DIR ?= $(HANDOFF_DIR)_check
 HANDOFF_CHECK_SDC_DIR ?= $(HANDOFF_DIR)
+HANDOFF_CHECK_MODES ?= $(HANDOFF_MODES)
 HANDOFF_CHECK_LIMITS = SLACK_TOLERANCE=0.001 SLACK_WORST_COUNT=300
-HANDOFF_CHECK_BAD = tests/cases/handoff_sdc_bad_input_delay.sed
+HANDOFF_CHECK_BAD = tests/cases/handoff_sdc_bad_input_delay.sed tests/cases/handoff_sdc_bad_shift_scan_delay.sed
 
 .PHONY: handoff-sdc-check handoff-sdc-check-bad
 
@@ -299,40 +301,48 @@ handoff-sdc-check:
 	mkdir -p $(HANDOFF_CHECK_DIR)
 	rm -f $(HANDOFF_CHECK_DIR)/*.row
 	@status=0; $(MAKE) --no-print-directory -j3 $(addprefix handoff-sdc-check-,$(HANDOFF_CORNERS)) || status=1; \
-	echo "handoff-sdc-check: slack in ns under $(FLOW_SDC) and $(HANDOFF_CHECK_SDC_DIR)/wve_func_CORNER.sdc"; \
-	echo "corner setup_project setup_handoff difference worst_300 all hold_project hold_handoff difference worst_300 all verdict"; \
-	for corner in $(HANDOFF_CORNERS); do cat $(HANDOFF_CHECK_DIR)/$$corner.row 2>/dev/null || echo "$$corner no comparison FAIL"; done \
+	echo "handoff-sdc-check: slack in ns under constraints/wve_MODE.sdc and $(HANDOFF_CHECK_SDC_DIR)/wve_MODE_CORNER.sdc"; \
+	echo "mode corner setup_project setup_handoff difference worst_300 all hold_project hold_handoff difference worst_300 all verdict"; \
+	for mode in $(HANDOFF_CHECK_MODES); do for corner in $(HANDOFF_CORNERS); do \
+	  cat $(HANDOFF_CHECK_DIR)/$${mode}_$$corner.row 2>/dev/null || echo "$$mode $$corner no comparison FAIL"; done; done \
 	  | tee $(HANDOFF_CHECK_DIR)/slack.txt; \
 	exit $$status
 
+# Each mode in turn at one corner; a failed mode does not stop the next
 handoff-sdc-check-%:
-	@echo "handoff-sdc-check: $* starts"
-	@sdc=$(HANDOFF_CHECK_SDC_DIR)/wve_func_$*.sdc; log=$(HANDOFF_CHECK_DIR)/handoff_$*.log; \
-	test -f $$sdc || { echo "FAIL input: $$sdc is missing"; exit 1; }; \
-	if grep -nE '^[[:space:]]*source|at_mean_arrival|mean_clock_arrival|clock_tree_built' $$sdc; then \
-	  echo "FAIL sdc: $$sdc sources a file or calls the sign-off command's procedures"; exit 1; fi; \
-	$(call HANDOFF_SLACK,$*) SLACK_SDC=$(FLOW_SDC) SLACK_TREE_BUILT=1 SLACK_TABLE=$(HANDOFF_CHECK_DIR)/project_$*.txt \
-	  $(HANDOFF_SLACK_RUN) > $(HANDOFF_CHECK_DIR)/project_$*.log 2>&1 \
-	  || { tail -5 $(HANDOFF_CHECK_DIR)/project_$*.log; echo "FAIL project: $* could not be timed under $(FLOW_SDC)"; exit 1; }; \
-	$(call HANDOFF_SLACK,$*) SLACK_SDC=$$sdc SLACK_TREE_BUILT=0 SLACK_TABLE=$(HANDOFF_CHECK_DIR)/handoff_$*.txt \
-	  SLACK_AGAINST=$(HANDOFF_CHECK_DIR)/project_$*.txt SLACK_REPORT=$(HANDOFF_CHECK_DIR)/$*.row $(HANDOFF_CHECK_LIMITS) \
-	  $(HANDOFF_SLACK_RUN) > $$log 2>&1; code=$$?; \
-	grep "^FAIL\|^Slack: PASS\|^Slack: .* failures" $$log || tail -3 $$log; \
-	if grep '^\[WARNING STA\|^\[ERROR' $$log; then echo "FAIL sdc: $$sdc reads with warnings"; code=1; fi; \
-	exit $$code
+	@status=0; for mode in $(HANDOFF_CHECK_MODES); do \
+	  echo "handoff-sdc-check: $$mode $* starts"; \
+	  sdc=$(HANDOFF_CHECK_SDC_DIR)/wve_$${mode}_$*.sdc; project=$(call HANDOFF_MODE_SDC,$$mode); \
+	  name=$${mode}_$*; log=$(HANDOFF_CHECK_DIR)/handoff_$$name.log; \
+	  test -f $$sdc || { echo "FAIL input: $$sdc is missing"; status=1; continue; }; \
+	  if grep -nE '^[[:space:]]*source|at_mean_arrival|mean_clock_arrival|clock_tree_built' $$sdc; then \
+	    echo "FAIL sdc: $$sdc sources a file or calls the sign-off command's procedures"; status=1; continue; fi; \
+	  $(call HANDOFF_SLACK,$*) SLACK_MODE=$$mode SLACK_SDC=$$project SLACK_TREE_BUILT=1 SLACK_TABLE=$(HANDOFF_CHECK_DIR)/project_$$name.txt \
+	    $(HANDOFF_SLACK_RUN) > $(HANDOFF_CHECK_DIR)/project_$$name.log 2>&1 \
+	    || { tail -5 $(HANDOFF_CHECK_DIR)/project_$$name.log; echo "FAIL project: $$mode $* could not be timed under $$project"; status=1; continue; }; \
+	  $(call HANDOFF_SLACK,$*) SLACK_MODE=$$mode SLACK_SDC=$$sdc SLACK_TREE_BUILT=0 SLACK_TABLE=$(HANDOFF_CHECK_DIR)/handoff_$$name.txt \
+	    SLACK_AGAINST=$(HANDOFF_CHECK_DIR)/project_$$name.txt SLACK_REPORT=$(HANDOFF_CHECK_DIR)/$$name.row $(HANDOFF_CHECK_LIMITS) \
+	    $(HANDOFF_SLACK_RUN) > $$log 2>&1 || status=1; \
+	  grep "^FAIL\|^Slack: PASS\|^Slack: .* failures" $$log || tail -3 $$log; \
+	  if grep '^\[WARNING STA\|^\[ERROR' $$log; then echo "FAIL sdc: $$sdc reads with warnings"; status=1; fi; \
+	done; exit $$status
 
-# A copy of the slow corner's hand-off SDC with one input delay changed must fail the comparison on the item
-# that the case names
+# A copy of the slow corner's hand-off SDC of the mode that a case names, with one input delay changed, must
+# fail the comparison on the item that the case names
 handoff-sdc-check-bad:
-	@bad=$(HANDOFF_CHECK_DIR)/bad; corner=ss_100C_1v60; mkdir -p $$bad; \
-	sed -f $(HANDOFF_CHECK_BAD) $(HANDOFF_DIR)/wve_func_$$corner.sdc > $$bad/wve_func_$$corner.sdc || exit 1; \
-	if diff $(HANDOFF_DIR)/wve_func_$$corner.sdc $$bad/wve_func_$$corner.sdc; then echo "$(HANDOFF_CHECK_BAD) changed nothing"; exit 1; fi; \
-	item=$$(sed -n 's/^# expected failure: //p' $(HANDOFF_CHECK_BAD)); \
-	$(MAKE) --no-print-directory handoff-sdc-check-$$corner HANDOFF_CHECK_DIR=$$bad HANDOFF_CHECK_SDC_DIR=$$bad > $$bad/check.log 2>&1; \
-	code=$$?; grep "^FAIL" $$bad/check.log; \
-	if [ $$code -ne 0 ] && grep -q "^FAIL $$item: $$corner:" $$bad/check.log; then \
-	  echo "$(HANDOFF_CHECK_BAD): fails on $$item, as it must"; \
-	else echo "$(HANDOFF_CHECK_BAD): exit $$code, no FAIL on $$item"; exit 1; fi
+	@status=0; corner=ss_100C_1v60; for case in $(HANDOFF_CHECK_BAD); do \
+	  mode=$$(sed -n 's/^# mode: //p' $$case); item=$$(sed -n 's/^# expected failure: //p' $$case); \
+	  if [ -z "$$mode" ] || [ -z "$$item" ]; then echo "$$case: no mode or expected failure named"; status=1; continue; fi; \
+	  bad=$(HANDOFF_CHECK_DIR)/bad_$$(basename $$case .sed); mkdir -p $$bad; \
+	  sed -f $$case $(HANDOFF_DIR)/wve_$${mode}_$$corner.sdc > $$bad/wve_$${mode}_$$corner.sdc || { status=1; continue; }; \
+	  if diff $(HANDOFF_DIR)/wve_$${mode}_$$corner.sdc $$bad/wve_$${mode}_$$corner.sdc; then echo "$$case changed nothing"; status=1; continue; fi; \
+	  $(MAKE) --no-print-directory handoff-sdc-check-$$corner HANDOFF_CHECK_MODES=$$mode HANDOFF_CHECK_DIR=$$bad HANDOFF_CHECK_SDC_DIR=$$bad \
+	    > $$bad/check.log 2>&1; \
+	  code=$$?; grep "^FAIL" $$bad/check.log; \
+	  if [ $$code -ne 0 ] && grep -q "^FAIL $$item: $$mode $$corner:" $$bad/check.log; then \
+	    echo "$$case: fails on $$item, as it must"; \
+	  else echo "$$case: exit $$code, no FAIL on $$item"; status=1; fi; \
+	done; exit $$status
 
 # Whole sign-off of both revisions from a clean build, with the project's own scripts; outside CI. The
 # base is built first, since the respin is made on its routed database. Every later step runs even when
