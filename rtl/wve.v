@@ -350,6 +350,7 @@ module wve #(
     wve_host_rd u_host_rd (
         .clk            (clk),
         .rst_n          (core_rst_n),
+        .scan_en        (scan_en),
         .enable         (ctrl_enable),
         .br_rd_valid    (br_rd_valid),
         .br_rd_addr     (br_rd_addr),
@@ -447,6 +448,7 @@ module wve #(
     wve_lbuf #(.TAG_WIDTH(4)) u_lbuf (
         .clk         (clk),
         .rst_n       (core_rst_n),
+        .scan_en     (scan_en),
         .req_valid   (lb_valid),
         .req_write   (lb_write),
         .req_addr    (lb_addr),
@@ -578,6 +580,7 @@ module wve #(
     wve_sched #(.NUM_LANES(LN)) u_sched (
         .clk             (clk),
         .rst_n           (core_rst_n),
+        .scan_en         (scan_en),
         .arr_bank_busy   (arr_bank_busy),
         .arr_rvalid      (arr_rvalid),
         .arr_cmd_valid   (arr_cmd_valid),
@@ -654,6 +657,7 @@ module wve #(
             wve_lane_ctrl #(.PULSE_TIME(PULSE_TIME)) u_ctrl (
                 .clk            (clk),
                 .rst_n          (core_rst_n),
+                .scan_en        (scan_en),
                 .iter_period    (iter_period),
                 .verify_wait    (verify_wait),
                 .iter_limit     (iter_limit),
@@ -694,6 +698,7 @@ module wve #(
     wve_pulse_gather #(.NUM_LANES(LN)) u_gather (
         .clk         (clk),
         .rst_n       (core_rst_n),
+        .scan_en     (scan_en),
         .sel_lane    (sel_lane),
         .sel_beat    (sel_beat),
         .lane_target (lane_target),

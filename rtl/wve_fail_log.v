@@ -78,14 +78,15 @@ module wve_fail_log (
     end
 
     wve_sram_256x32 u_ram (
-        .clk   (clk),
-        .rst_n (rst_n),
-        .ce    (ram_ce),
-        .we    (ram_we),
-        .wmask (4'hF),
-        .addr  (ram_addr),
-        .wdata (ram_wdata),
-        .rdata (rd_data)
+        .clk     (clk),
+        .rst_n   (rst_n),
+        .scan_en (scan_en),
+        .ce      (ram_ce),
+        .we      (ram_we),
+        .wmask   (4'hF),
+        .addr    (ram_addr),
+        .wdata   (ram_wdata),
+        .rdata   (rd_data)
     );
 
     // Read tracking: issue in cycle t, data in t + 3

@@ -3,6 +3,7 @@
 module wve_host_rd (
     input  wire         clk,
     input  wire         rst_n,
+    input  wire         scan_en,
     input  wire         enable,
 
     // bridge read pins
@@ -186,14 +187,19 @@ module wve_host_rd (
     always @(posedge clk)
         hr_addr_q <= slot_new ? addr_q : q_addr[issue_next];
 
-    always @(posedge clk) begin
-        if (taken) begin
-            q_addr[tail]  <= addr_q;
-            q_entry[tail] <= et_hit_index;
-        end
+    // Queue slots load through a clock gate opened by a taken read
+    wire gclk_queue;
+
+    wve_clock_gate u_cg_queue (.clk(clk), .enable(taken), .scan_en(scan_en), .gclk(gclk_queue));
+
+    always @(posedge gclk_queue) begin
+        q_addr[tail]  <= addr_q;
+        q_entry[tail] <= et_hit_index;
+    end
+
+    always @(posedge clk)
         if (fwd_active & lb_grant & fwd_beat)
             fwd_done_index <= q_entry[head];
-    end
 
     // Flip decode per word
     reg         dec_valid;
@@ -211,7 +217,12 @@ module wve_host_rd (
         end
     end
 
-    always @(posedge clk)
+    // Decode only a returned beat, the one that dec_valid marks next
+    wire gclk_decode;
+
+    wve_clock_gate u_cg_decode (.clk(clk), .enable(ret_valid), .scan_en(scan_en), .gclk(gclk_decode));
+
+    always @(posedge gclk_decode)
         for (k = 0; k < 8; k = k + 1)
             dec_data[32*k +: 32] <= ret_rdata[33*k +: 32] ^ {32{ret_rdata[33*k + 32]}};
 
@@ -223,24 +234,36 @@ module wve_host_rd (
             hold_send <= fwd_last;
     end
 
-    always @(posedge clk)
-        if (fwd_active & lb_rsp_valid)
-            hold <= lb_rsp_data;
+    wire gclk_hold;
+
+    wve_clock_gate u_cg_hold (.clk(clk), .enable(fwd_active & lb_rsp_valid), .scan_en(scan_en), .gclk(gclk_hold));
+
+    always @(posedge gclk_hold)
+        hold <= lb_rsp_data;
 
     // Response pins
+    wire rsp_load = dec_valid | fwd_last | hold_send;
+
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             br_rsp_valid <= 1'b0;
             br_rsp_last  <= 1'b0;
-            br_rsp_data  <= 256'd0;
         end else begin
-            br_rsp_valid <= dec_valid | fwd_last | hold_send;
+            br_rsp_valid <= rsp_load;
             br_rsp_last  <= dec_valid ? dec_last : hold_send;
-            if (dec_valid)
-                br_rsp_data <= dec_data;
-            else if (fwd_last | hold_send)
-                br_rsp_data <= hold;
         end
+    end
+
+    // Response data holds between beats, behind a clock gate opened by each beat
+    wire gclk_response;
+
+    wve_clock_gate u_cg_response (.clk(clk), .enable(rsp_load), .scan_en(scan_en), .gclk(gclk_response));
+
+    always @(posedge gclk_response or negedge rst_n) begin
+        if (!rst_n)
+            br_rsp_data <= 256'd0;
+        else
+            br_rsp_data <= dec_valid ? dec_data : hold;
     end
 
     // Ready pin: leave room for the read in the port register and the one that may transfer now

@@ -73,10 +73,19 @@ module wve_lane (
         end
     endgenerate
 
+    // Fail count pipeline, one clock gate per stage, each opened by the stage's check_pipe bit
+    reg  [4:0]  check_pipe;
+    wire        gclk_flags, gclk_columns, gclk_quarters, gclk_halves;
+
+    wve_clock_gate u_cg_flags    (.clk(clk), .enable(check_pipe[0]), .scan_en(scan_en), .gclk(gclk_flags));
+    wve_clock_gate u_cg_columns  (.clk(clk), .enable(check_pipe[1]), .scan_en(scan_en), .gclk(gclk_columns));
+    wve_clock_gate u_cg_quarters (.clk(clk), .enable(check_pipe[2]), .scan_en(scan_en), .gclk(gclk_quarters));
+    wve_clock_gate u_cg_halves   (.clk(clk), .enable(check_pipe[3]), .scan_en(scan_en), .gclk(gclk_halves));
+
     reg [15:0] word_any;
     reg [79:0] half_lo, half_hi;
 
-    always @(posedge clk) begin
+    always @(posedge gclk_flags) begin
         word_any <= any_next;
         half_lo  <= lo_next;
         half_hi  <= hi_next;
@@ -86,7 +95,7 @@ module wve_lane (
     reg [55:0] column_count;
     integer c;
 
-    always @(posedge clk) begin
+    always @(posedge gclk_columns) begin
         for (c = 0; c < 8; c = c + 1)
             column_count[7*c +: 7] <= {2'd0, half_lo[5*c +: 5]} + {2'd0, half_hi[5*c +: 5]} +
                                       {2'd0, half_lo[40 + 5*c +: 5]} + {2'd0, half_hi[40 + 5*c +: 5]};
@@ -96,16 +105,17 @@ module wve_lane (
     reg [31:0] quarter_count;
     reg [17:0] half_count;
 
-    always @(posedge clk) begin
+    always @(posedge gclk_quarters) begin
         for (c = 0; c < 4; c = c + 1)
             quarter_count[8*c +: 8] <= {1'b0, column_count[14*c +: 7]} + {1'b0, column_count[14*c + 7 +: 7]};
+    end
+
+    always @(posedge gclk_halves) begin
         for (c = 0; c < 2; c = c + 1)
             half_count[9*c +: 9] <= {1'b0, quarter_count[16*c +: 8]} + {1'b0, quarter_count[16*c + 8 +: 8]};
     end
 
     // Empty flag and count, held from one beat-1 compare to the next
-    reg [4:0] check_pipe;
-
     // A mask holds at most 528 ones, so the 4095 saturation never acts.
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin

@@ -5,6 +5,7 @@ module wve_lane_ctrl #(
 ) (
     input  wire        clk,
     input  wire        rst_n,
+    input  wire        scan_en,
 
     // loop settings
     input  wire [7:0]  iter_period,
@@ -199,18 +200,24 @@ module wve_lane_ctrl #(
         end
     end
 
-    // Line fields
-    always @(posedge clk) begin
+    // Line fields and log entry, behind clock gates opened by their load conditions
+    wire gclk_fields, gclk_log;
+
+    wve_clock_gate u_cg_fields (.clk(clk), .enable((idle & load) | check_more),       .scan_en(scan_en), .gclk(gclk_fields));
+    wve_clock_gate u_cg_log    (.clk(clk), .enable((state == ST_LOG) & count_valid), .scan_en(scan_en), .gclk(gclk_log));
+
+    always @(posedge gclk_fields) begin
         if (idle & load) begin
             addr    <= ld_addr;
             set_q   <= ld_set;
             reset_q <= ld_reset;
-        end else if (check_more) begin
+        end else begin
             set_q   <= set_next_q;
             reset_q <= reset_next_q;
         end
-        if ((state == ST_LOG) & count_valid)
-            log_entry <= {fail_count, iter + 4'd1, addr};
     end
+
+    always @(posedge gclk_log)
+        log_entry <= {fail_count, iter + 4'd1, addr};
 
 endmodule

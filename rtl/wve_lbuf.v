@@ -5,6 +5,7 @@ module wve_lbuf #(
 ) (
     input  wire                 clk,
     input  wire                 rst_n,
+    input  wire                 scan_en,
     input  wire                 req_valid,
     input  wire                 req_write,
     input  wire [7:0]           req_addr,
@@ -23,6 +24,8 @@ module wve_lbuf #(
             reg        ce_q, we_q;
             reg [7:0]  addr_q;
             reg [31:0] wdata_q;
+            wire       ce_next = req_valid & (~req_write | req_word_en[k]);
+            wire       gclk_input;
 
             // Input register beside the macro
             always @(posedge clk or negedge rst_n) begin
@@ -30,25 +33,29 @@ module wve_lbuf #(
                     ce_q <= 1'b0;
                     we_q <= 1'b0;
                 end else begin
-                    ce_q <= req_valid & (~req_write | req_word_en[k]);
+                    ce_q <= ce_next;
                     we_q <= req_write;
                 end
             end
 
-            always @(posedge clk) begin
+            // Load address and data only for an access of this macro
+            wve_clock_gate u_cg_input (.clk(clk), .enable(ce_next), .scan_en(scan_en), .gclk(gclk_input));
+
+            always @(posedge gclk_input) begin
                 addr_q  <= req_addr;
                 wdata_q <= req_wdata[32*k +: 32];
             end
 
             wve_sram_256x32 u_sram (
-                .clk   (clk),
-                .rst_n (rst_n),
-                .ce    (ce_q),
-                .we    (we_q),
-                .wmask (4'hf),
-                .addr  (addr_q),
-                .wdata (wdata_q),
-                .rdata (rsp_data[32*k +: 32])
+                .clk     (clk),
+                .rst_n   (rst_n),
+                .scan_en (scan_en),
+                .ce      (ce_q),
+                .we      (we_q),
+                .wmask   (4'hf),
+                .addr    (addr_q),
+                .wdata   (wdata_q),
+                .rdata   (rsp_data[32*k +: 32])
             );
         end
     endgenerate

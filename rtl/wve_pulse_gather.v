@@ -5,6 +5,7 @@ module wve_pulse_gather #(
 ) (
     input  wire                     clk,
     input  wire                     rst_n,
+    input  wire                     scan_en,
     input  wire [NUM_LANES-1:0]     sel_lane,
     input  wire                     sel_beat,
     input  wire [NUM_LANES*528-1:0] lane_target,
@@ -32,15 +33,20 @@ module wve_pulse_gather #(
     generate
         for (w = 0; w < 8; w = w + 1) begin : g_col
             reg [SOURCES-1:0] sel_q;
+            reg               sel_any_q;
             reg [32:0]        wdata_sel, wen_sel;
             reg [32:0]        wdata_q, wen_q;
+            wire              gclk_pins;
             integer s;
 
             always @(posedge clk or negedge rst_n) begin
-                if (!rst_n)
-                    sel_q <= {SOURCES{1'b0}};
-                else
-                    sel_q <= sel_next;
+                if (!rst_n) begin
+                    sel_q     <= {SOURCES{1'b0}};
+                    sel_any_q <= 1'b0;
+                end else begin
+                    sel_q     <= sel_next;
+                    sel_any_q <= |sel_q;
+                end
             end
 
             always @(*) begin
@@ -52,7 +58,11 @@ module wve_pulse_gather #(
                 end
             end
 
-            always @(posedge clk or negedge rst_n) begin
+            // Keep the gate open for the cycle after a grant, which loads the zeros that a
+            // closed gate then holds
+            wve_clock_gate u_cg_pins (.clk(clk), .enable((|sel_q) | sel_any_q), .scan_en(scan_en), .gclk(gclk_pins));
+
+            always @(posedge gclk_pins or negedge rst_n) begin
                 if (!rst_n) begin
                     wdata_q <= 33'd0;
                     wen_q   <= 33'd0;

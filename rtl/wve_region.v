@@ -59,25 +59,27 @@ module wve_region (
 
     // SET and RESET tables
     wve_sram_1024x8 u_set_ram (
-        .clk   (clk),
-        .rst_n (rst_n),
-        .ce    (ram_ce),
-        .we    (ram_we),
-        .wmask (1'b1),
-        .addr  (ram_addr),
-        .wdata (ram_set_wdata),
-        .rdata (set_rdata)
+        .clk     (clk),
+        .rst_n   (rst_n),
+        .scan_en (scan_en),
+        .ce      (ram_ce),
+        .we      (ram_we),
+        .wmask   (1'b1),
+        .addr    (ram_addr),
+        .wdata   (ram_set_wdata),
+        .rdata   (set_rdata)
     );
 
     wve_sram_1024x8 u_reset_ram (
-        .clk   (clk),
-        .rst_n (rst_n),
-        .ce    (ram_ce),
-        .we    (ram_we),
-        .wmask (1'b1),
-        .addr  (ram_addr),
-        .wdata (ram_reset_wdata),
-        .rdata (reset_rdata)
+        .clk     (clk),
+        .rst_n   (rst_n),
+        .scan_en (scan_en),
+        .ce      (ram_ce),
+        .we      (ram_we),
+        .wmask   (1'b1),
+        .addr    (ram_addr),
+        .wdata   (ram_reset_wdata),
+        .rdata   (reset_rdata)
     );
 
     assign lookup_set_start   = set_rdata;

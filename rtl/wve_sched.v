@@ -5,6 +5,7 @@ module wve_sched #(
 ) (
     input  wire                    clk,
     input  wire                    rst_n,
+    input  wire                    scan_en,
 
     // array status pins
     input  wire [15:0]             arr_bank_busy,
@@ -411,9 +412,12 @@ module wve_sched #(
         end
     end
 
-    always @(posedge clk)
-        if (tag_push)
-            tag_mem[tag_wr] <= tag_in;
+    wire gclk_tags;
+
+    wve_clock_gate u_cg_tags (.clk(clk), .enable(tag_push), .scan_en(scan_en), .gclk(gclk_tags));
+
+    always @(posedge gclk_tags)
+        tag_mem[tag_wr] <= tag_in;
 
     assign ret_host      = rvalid_q & (tag_head[7:6] == KIND_HOST);
     assign ret_pre       = rvalid_q & (tag_head[7:6] == KIND_PRE);

@@ -3,6 +3,7 @@
 module wve_sram_256x32 (
     input  wire        clk,
     input  wire        rst_n,
+    input  wire        scan_en,
     input  wire        ce,
     input  wire        we,
     input  wire [3:0]  wmask,
@@ -13,10 +14,15 @@ module wve_sram_256x32 (
 
     wire [31:0] dout;
     reg         read_q;
+    wire        macro_clk;
+    wire        capture_clk;
+
+    // Clock the macro only in the cycles that it is selected
+    wve_clock_gate u_cg_macro (.clk(clk), .enable(ce), .scan_en(scan_en), .gclk(macro_clk));
 
     // Tie off port 1
     sky130_sram_1kbyte_1rw1r_32x256_8 u_macro (
-        .clk0   (clk),
+        .clk0   (macro_clk),
         .csb0   (~ce),
         .web0   (~we),
         .wmask0 (wmask),
@@ -38,9 +44,9 @@ module wve_sram_256x32 (
     end
 
     // Capture read data after the falling-edge read
-    always @(posedge clk) begin
-        if (read_q)
-            rdata <= dout;
-    end
+    wve_clock_gate u_cg_capture (.clk(clk), .enable(read_q), .scan_en(scan_en), .gclk(capture_clk));
+
+    always @(posedge capture_clk)
+        rdata <= dout;
 
 endmodule
