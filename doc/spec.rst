@@ -1436,11 +1436,15 @@ at ten lanes). The count rule yields to the write goal, so ``NUM_LANES`` is
 RTL freeze
 ----------
 
-The RTL is frozen at commit 45848c2, which takes an AHB transfer at the
-first hclk edge after hresetn rises (design review, case C7). From that
-commit on, every RTL change needs a reason from a report, a review or a
-failing test, given in its commit message and in the run records, and the
-coverage run is part of CI.
+The RTL of release 1.2 is frozen at commit f9350ca, which adds the clock
+gates of the Power section to the RTL of the earlier freeze. That freeze,
+commit 45848c2, takes an AHB transfer at the first hclk edge after hresetn
+rises (design review, case C7) and stays the RTL of releases 1.0 and 1.1.
+Release 1.2 is therefore a new base: the respin's patches are made against
+the new freeze, and its map, closure and frozen check run on the new base's
+layout (design review, W1). From a freeze on, every RTL change needs a
+reason from a report, a review or a failing test, given in its commit
+message and in the run records, and the coverage run is part of CI.
 
 Respin
 ------

@@ -35,7 +35,7 @@
              AMP_STEP:     read_value = {16'd0, reset_step, set_step};
 --- a/rtl/wve_lane_ctrl.v
 +++ b/rtl/wve_lane_ctrl.v
-@@ -31,6 +31,7 @@
+@@ -32,6 +32,7 @@
      output wire [7:0]  set_amp,
      output wire [7:0]  reset_amp,
      output reg         replay,
@@ -43,7 +43,7 @@
      output wire        run_ok,
      input  wire        pgrant,
      input  wire        vgrant,
-@@ -91,6 +92,7 @@
+@@ -92,6 +93,7 @@
      assign row       = addr[15:4];
      assign set_amp   = set_q;
      assign reset_amp = reset_q;
@@ -53,7 +53,7 @@
      // the cancel must arrive within the array's pulse time and before the verify wait ends
 --- a/rtl/wve_sched.v
 +++ b/rtl/wve_sched.v
-@@ -54,6 +54,8 @@
+@@ -55,6 +55,8 @@
      input  wire [NUM_LANES*8-1:0]  lane_set_amp,
      input  wire [NUM_LANES*8-1:0]  lane_reset_amp,
      input  wire [NUM_LANES-1:0]    lane_replay,
@@ -62,7 +62,7 @@
      input  wire [NUM_LANES-1:0]    lane_run_ok,
      output reg  [NUM_LANES-1:0]    lane_pgrant,
      output reg  [NUM_LANES-1:0]    lane_vgrant,
-@@ -233,6 +235,15 @@
+@@ -234,6 +236,15 @@
      assign hr_grant = take_hr;
      assign pr_grant = nr_grant[NUM_LANES];
  
@@ -78,7 +78,7 @@
      // Cancel compare for the read in the port register
      reg [NUM_LANES-1:0] cancel_hit;
      reg [NUM_LANES-1:0] withdraw;
-@@ -240,7 +251,7 @@
+@@ -241,7 +252,7 @@
  
      always @(*) begin
          for (i = 0; i < NUM_LANES; i = i + 1) begin
@@ -105,7 +105,7 @@
          .iter_period    (iter_period),
          .verify_wait    (verify_wait),
          .iter_limit     (iter_limit),
-@@ -568,6 +570,7 @@
+@@ -570,6 +572,7 @@
  
      // Scheduler
      wire [LN-1:0]    lane_preq, lane_vreq, lane_replay, lane_run_ok;
@@ -113,7 +113,7 @@
      wire [LN-1:0]    lane_pgrant, lane_vgrant, lane_cancel;
      wire [LN*4-1:0]  lane_bank;
      wire [LN*12-1:0] lane_row;
-@@ -613,6 +616,8 @@
+@@ -616,6 +619,8 @@
          .lane_set_amp    (lane_set_amp),
          .lane_reset_amp  (lane_reset_amp),
          .lane_replay     (lane_replay),
@@ -122,7 +122,7 @@
          .lane_run_ok     (lane_run_ok),
          .lane_pgrant     (lane_pgrant),
          .lane_vgrant     (lane_vgrant),
-@@ -674,6 +679,7 @@
+@@ -678,6 +683,7 @@
                  .set_amp        (lane_set_amp[8*l +: 8]),
                  .reset_amp      (lane_reset_amp[8*l +: 8]),
                  .replay         (lane_replay[l]),
