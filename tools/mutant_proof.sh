@@ -12,6 +12,7 @@ views=${VIEWS:-build/views}
 threads=${THREADS:-4}
 budget=${BUDGET:-1800}
 constants=${CONSTANTS-scan_en=0 scan_mode=0}
+unset_registers=${UNSET_REGISTERS:-}
 target=${TARGET:-make eco-mutant16-proof}
 root=$(pwd)
 kit=$PDK_ROOT/sky130A/libs.ref/sky130_fd_sc_hd
@@ -85,6 +86,7 @@ write_job() {
         echo "liberty_files: [$lib_list]"
         echo "mode: $mode"
         [ "$mode" = reset ] && printf "reset: {rst_n: 0, hresetn: 0}\nreset_cycles: 4\n"
+        [ "$mode" = reset ] && [ -n "$unset_registers" ] && echo "unset_registers: $unset_registers"
         echo "golden_x: free"
         echo "coarse_cells: true"
         echo "clock: [$clock_list]"
@@ -193,6 +195,14 @@ mkdir -p "$(dirname "$record")" "$(dirname "$excerpt")"
     else
         echo "Held inputs:   ${constants:-none}"
     fi
+    case $unset_registers in
+        "") ;;
+        chosen_after_reset)
+            echo "Unset:         registers that the reset leaves unset take, in the patched RTL, values picked after"
+            echo "               the reset to suit the mutant, not only values reached from a power-up through the"
+            echo "               reset (an assumption, see the run record)" ;;
+        *) echo "Unset:         $unset_registers" ;;
+    esac
     echo "Budget:        $budget s per run, $threads threads"
     echo
     printf "%-40s %-16s %8s  %s\n" "Step" "Result" "Time (s)" "Detail"
