@@ -163,7 +163,7 @@ spare-map-eco-bad-diode:
 	if [ "$$found" = "$$expected" ]; then echo "bad_diode: $$found; the diode's set alone is partly used and the flop counts free, as it must"; \
 	else echo "bad_diode: sets not free and spares used: $$found; expected $$expected"; exit 1; fi
 
-# Hand-off views: LEF and netlist once, and a func-mode SDC, Liberty model and SPEF for each corner, each
+# Hand-off views: LEF and netlist once, and an SDC of each mode, a Liberty model and SPEF for each corner, each
 # corner in a session of its own so that no corner's delays leak into another's model, with the kit's
 # maximum, nominal and minimum extraction rules at the slow, typical and fast corners. The database, DEF,
 # GDS and folder default to the base's finished layout. The checksums of the database, DEF, GDS and
@@ -174,17 +174,20 @@ HANDOFF_DEF ?= $(FLOW_FINAL)/wve.def
 HANDOFF_GDS ?= $(FLOW_FINAL)/wve.gds
 HANDOFF_SPEF_DIR ?= $(SIGNOFF_OUT)/full/parasitics
 HANDOFF_CORNERS = ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+HANDOFF_MODES = func shift
+HANDOFF_MODE_SDC = $(CURDIR)/constraints/wve_$(1).sdc
 HANDOFF_SRAM_LIBS = $(wildcard $(FLOW_VIEWS)/*.lib)
 HANDOFF_RC_DIR = $(PDK_ROOT)/sky130A/libs.tech/openlane
 HANDOFF_LEFS = $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef \
 	$(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef $(wildcard $(FLOW_VIEWS)/*.lef)
 
-# The project's SDC counts the port budgets from the register clock pin that the sign-off command's
-# at_mean_arrival picks near the mean clock arrival at each corner. Each corner's hand-off SDC is that SDC
-# as openroad writes it back on the final DEF with the sign-off run's parasitics, the way the sign-off
-# times it, so it holds the signed-off reference pins and reads on its own. laypnr picks other pins on the
-# same parasitics, so it writes only the models, from a copy without the driving cells, which would add
-# the slow library's input buffer to every arc.
+# The project's SDC of each mode counts the port budgets from the register clock pin that the sign-off
+# command's at_mean_arrival picks near the mean clock arrival at each corner. Each corner's hand-off SDC is
+# that SDC as openroad writes it back on the final DEF with the sign-off run's parasitics, the way the
+# sign-off times it, so it holds the signed-off reference pins and reads on its own. laypnr picks other
+# pins on the same parasitics, so it writes only the models, from a copy of the func SDC without the
+# driving cells, which would add the slow library's input buffer to every arc. No model is written in
+# shift mode, so its SDC has no such copy.
 HANDOFF_SLACK = SLACK_CORNER=$(1) SLACK_LEFS="$(HANDOFF_LEFS)" SLACK_DEF=$(HANDOFF_DEF) \
 	SLACK_LIBS="$(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__$(1).lib $(HANDOFF_SRAM_LIBS)" \
 	SLACK_SPEF=$(HANDOFF_SPEF_DIR)/$(1).spef
@@ -201,18 +204,20 @@ handoff:
 	  > $(HANDOFF_DIR)/database.start
 	cp $(HANDOFF_GDS) $(HANDOFF_DIR)/wve.gds
 
-# Write each corner's SDC and its copy for the models
-	for corner in $(HANDOFF_CORNERS); do \
-	  sdc=$(HANDOFF_DIR)/wve_func_$$corner.sdc; views=$(HANDOFF_DIR)/wve_func_views_$$corner.sdc; \
-	  $(call HANDOFF_SLACK,$$corner) SLACK_SDC=$(FLOW_SDC) SLACK_TREE_BUILT=1 SLACK_WRITE_SDC=$$sdc.written \
-	    $(HANDOFF_SLACK_RUN) > $(HANDOFF_DIR)/sdc_$$corner.log 2>&1 || { tail -20 $(HANDOFF_DIR)/sdc_$$corner.log; exit 1; }; \
+# Write each mode's SDC for each corner, and the func SDC's copy for the models
+	for mode in $(HANDOFF_MODES); do for corner in $(HANDOFF_CORNERS); do \
+	  sdc=$(HANDOFF_DIR)/wve_$${mode}_$$corner.sdc; log=$(HANDOFF_DIR)/sdc_$${mode}_$$corner.log; \
+	  echo "handoff: $$mode SDC at $$corner"; \
+	  $(call HANDOFF_SLACK,$$corner) SLACK_MODE=$$mode SLACK_SDC=$(call HANDOFF_MODE_SDC,$$mode) SLACK_TREE_BUILT=1 SLACK_WRITE_SDC=$$sdc.written \
+	    $(HANDOFF_SLACK_RUN) > $$log 2>&1 || { tail -20 $$log; exit 1; }; \
 	  grep -q '^set_driving_cell ' $$sdc.written || { echo "handoff: $$sdc.written has no driving cells"; exit 1; }; \
-	  { echo "# wve, func mode at $$corner: $(patsubst $(CURDIR)/%,%,$(FLOW_SDC)) with its port budgets' reference pins resolved,"; \
+	  { echo "# wve, $$mode mode at $$corner: $(patsubst $(CURDIR)/%,%,$(call HANDOFF_MODE_SDC,$$mode)) with its port budgets' reference pins resolved,"; \
 	    echo "# written back by openroad on the final layout with the sign-off parasitics (make handoff)"; \
 	    cat $$sdc.written; } > $$sdc; \
-	  { echo "# wve_func_$$corner.sdc without its driving cells, from which wve_$$corner.lib was written (make handoff)"; \
-	    grep -v '^set_driving_cell ' $$sdc.written; } > $$views; \
-	  rm $$sdc.written; done
+	  if [ $$mode = func ]; then \
+	    { echo "# wve_func_$$corner.sdc without its driving cells, from which wve_$$corner.lib was written (make handoff)"; \
+	      grep -v '^set_driving_cell ' $$sdc.written; } > $(HANDOFF_DIR)/wve_func_views_$$corner.sdc; fi; \
+	  rm $$sdc.written; done; done
 
 # Write the views, one laypnr run for each corner
 	first=1; for corner in $(HANDOFF_CORNERS); do \
