@@ -308,7 +308,7 @@ handoff-sdc-check:
 	  | tee $(HANDOFF_CHECK_DIR)/slack.txt; \
 	exit $$status
 
-# Each mode in turn at one corner; a failed mode does not stop the next
+# Check each mode at one corner, going on to the next mode after a failure
 handoff-sdc-check-%:
 	@status=0; for mode in $(HANDOFF_CHECK_MODES); do \
 	  echo "handoff-sdc-check: $$mode $* starts"; \

@@ -253,10 +253,11 @@ remain after the respin comes with the respin's views.
 Timing views
 ------------
 
-The hand-off holds two SDC files for each corner, both for the func mode.
-The port budgets in them count from the clock pin of the register nearest
-the mean clock arrival at that corner. A different register is nearest at
-each corner, so you must use each file at its own corner only.
+The hand-off holds three SDC files for each corner, two for the func mode
+and one for the shift mode. The port budgets in them count from the clock
+pin of the register nearest the mean clock arrival at that corner in that
+mode. A different register is nearest at each corner, so you must use each
+file at its own corner only.
 
 .. list-table::
    :header-rows: 1
@@ -271,14 +272,18 @@ each corner, so you must use each file at its own corner only.
      - the same constraints without the input drivers, which goes with
        ``wve_<corner>.lib`` at the chip level, since the model was written
        from it
+   * - ``wve_shift_<corner>.sdc``
+     - timing the block on its own in scan shift, with the same netlist,
+       SPEF and libraries as the func file
 
 Each file is complete. It sources no other file and calls no procedure of
 the project's sign-off, so any SDC timer reads it. Its reference pins are
 the ones that the sign-off timing chose on the same layout and parasitics.
-``make handoff`` checks this at every corner with the sign-off run's
-parasitics, where each ``wve_func_<corner>.sdc`` must give the same setup
-and hold slack as the project's constraints at every endpoint, within 1 ps
-(``make handoff-sdc-check``).
+``make handoff`` checks this in both modes at every corner with the sign-off
+run's parasitics, where each ``wve_func_<corner>.sdc`` and
+``wve_shift_<corner>.sdc`` must give the same setup and hold slack as the
+project's constraints of its mode at every endpoint, within 1 ps (``make
+handoff-sdc-check``).
 
 At the chip level the block is timed by its Liberty models. Each model's
 input arcs start at the block's pins, because its SDC has no drivers, so
@@ -286,7 +291,12 @@ the chip's own drivers give the input slew. The views file states the
 clocks, exceptions, loads and derates that the model assumes, and the
 chip's own SDC constrains the paths to and from the block.
 
+The models are written from the func mode only, so the shift mode has no
+model and no copy of its SDC without drivers. To time scan shift through
+the block at the chip level, you read the block flat from ``wve.v`` and
+``wve_<corner>.spef``, with the shift file's clocks, case values and port
+budgets as the reference for the chip's own shift constraints.
+
 The SPEF files are the layout tool's own extraction, not the sign-off
 run's, so slack timed with them differs a little from the signed-off
-figures. The shift mode has no hand-off SDC yet, because its constraints
-still take their port budgets from the sign-off command's procedures.
+figures.

@@ -1,6 +1,7 @@
 # Endpoint slack under one SDC
 
 set corner $::env(SLACK_CORNER)
+set mode $::env(SLACK_MODE)
 set failures 0
 proc fail {item detail} {
   incr ::failures
@@ -24,7 +25,7 @@ foreach lib $::env(SLACK_LIBS) {
 }
 read_def [existing $::env(SLACK_DEF)]
 read_spef [existing $::env(SLACK_SPEF)]
-puts "Slack: $corner, $::env(SLACK_SPEF)"
+puts "Slack: $mode $corner, $::env(SLACK_SPEF)"
 
 # Read the constraints. The project's SDC takes its port budgets from the built tree, and a hand-off SDC
 # must stand without that flag.
@@ -52,7 +53,7 @@ proc slack_of {pin side} {
 }
 if {[info exists ::env(SLACK_TABLE)] && $::env(SLACK_TABLE) ne ""} {
   set table [open $::env(SLACK_TABLE) w]
-  puts $table "# endpoint setup_ns hold_ns, $corner, $::env(SLACK_SDC)"
+  puts $table "# endpoint setup_ns hold_ns, $mode $corner, $::env(SLACK_SDC)"
   set count 0
   foreach pin [sta::endpoints] {
     puts $table [list [get_full_name $pin] [slack_of $pin max] [slack_of $pin min]]
@@ -99,7 +100,7 @@ if {[info exists ::env(SLACK_AGAINST)] && $::env(SLACK_AGAINST) ne ""} {
   }
 
   # Compare the worst slack, the worst endpoints of either table and every endpoint
-  set row [list $corner]
+  set row [list $mode $corner]
   foreach side {setup hold} column {0 1} {
     set worst {}
     set chosen {}
@@ -123,7 +124,7 @@ if {[info exists ::env(SLACK_AGAINST)] && $::env(SLACK_AGAINST) ne ""} {
     set step [expr {[lindex $worst 1] - [lindex $worst 0]}]
     lappend row {*}$worst [format %.6f $step]
     if {abs($step) > $tolerance} {
-      fail $side "$corner: worst slack [lindex $worst 0] ns under the reference SDC, [lindex $worst 1] ns under this one"
+      fail $side "$mode $corner: worst slack [lindex $worst 0] ns under the reference SDC, [lindex $worst 1] ns under this one"
     }
     foreach group [list "the $worst_count worst endpoints of either SDC" "all endpoints"] \
         pins [list [dict keys $chosen] [dict keys $reference]] {
@@ -148,10 +149,10 @@ if {[info exists ::env(SLACK_AGAINST)] && $::env(SLACK_AGAINST) ne ""} {
       }
       lappend row [format %.6f $largest]
       if {$largest > $tolerance} {
-        fail $side "$corner: [format %.6f $largest] ns apart at $where, the largest over $group"
+        fail $side "$mode $corner: [format %.6f $largest] ns apart at $where, the largest over $group"
       }
       if {[llength $one_sided]} {
-        fail $side "$corner: [llength $one_sided] of $group have $side slack under one SDC only, [lindex $one_sided 0] first"
+        fail $side "$mode $corner: [llength $one_sided] of $group have $side slack under one SDC only, [lindex $one_sided 0] first"
       }
     }
   }
@@ -160,11 +161,11 @@ if {[info exists ::env(SLACK_AGAINST)] && $::env(SLACK_AGAINST) ne ""} {
     puts $report [join [concat $row [expr {$failures ? "FAIL" : "PASS"}]] " "]
     close $report
   }
-  puts "Slack: $corner against $::env(SLACK_AGAINST): [join $row { }]"
+  puts "Slack: $mode $corner against $::env(SLACK_AGAINST): [join $row { }]"
 }
 
 if {$failures} {
   puts "Slack: $failures failures"
   exit 1
 }
-puts "Slack: PASS $corner"
+puts "Slack: PASS $mode $corner"
