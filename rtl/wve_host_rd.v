@@ -254,15 +254,10 @@ module wve_host_rd (
         end
     end
 
-    // Response data holds between beats, behind a clock gate opened by each beat
-    wire gclk_response;
-
-    wve_clock_gate u_cg_response (.clk(clk), .enable(rsp_load), .scan_en(scan_en), .gclk(gclk_response));
-
-    always @(posedge gclk_response or negedge rst_n) begin
+    always @(posedge clk or negedge rst_n) begin
         if (!rst_n)
             br_rsp_data <= 256'd0;
-        else
+        else if (rsp_load)
             br_rsp_data <= dec_valid ? dec_data : hold;
     end
 
