@@ -11,7 +11,8 @@ Array port), each given only the requirements and those sections. Rows S1
 to S7 come from the spare hclk flops of release 1.1 and what their layout
 showed. Rows W1 to W5 come from a check of the power plan of release 1.2
 (specification, Power), given the requirements, the specification and the
-plan before the RTL changed. Each fault is fixed in the specification as it stands. A row stays open
+plan before the RTL changed, and row W6 from what the first layout of
+the new RTL showed. Each fault is fixed in the specification as it stands. A row stays open
 until the run that covers it has passed; the state names that run.
 
 .. list-table::
@@ -521,3 +522,15 @@ until the run that covers it has passed; the state names that run.
        release 1.2" and "Clock tree depth of release 1.2" written.
      - the run records
      - open until both records are in
+   * - W6
+     - With the bridge read response data behind a clock gate of its own,
+       its 256 registers were placed in a cluster near the north edge, and
+       global routing left 106 gcell edges short of tracks in the
+       north-west, where the response pins are. The router then did not
+       converge (329 violations after the routed repair's third round).
+     - high
+     - The response data stays on its hold mux on the ungated clock. On the
+       same layout settings global routing then had no edge short of
+       tracks (run record, Power of release 1.2).
+     - the base's whole sign-off, routing
+     - open until the base's whole run

@@ -946,9 +946,15 @@ therefore fixes that at the gate:
 #. Every gate whose registers fall in several regions is copied once for
    each further region, and the registers of that region move to the copy.
    A copy shares the gate's clock, enable and scan enable, so the logic
-   and equivalence checks see a cloned gate. The layout has 901 gates.
+   and equivalence checks see a cloned gate. The layout has 901 gates in
+   release 1.1 and about 1,250 in release 1.2.
 #. Every gate is placed at the middle of its registers, so no gated tree
    spans more than one region.
+#. The enable nets that the moved gates stretch are buffered for slew and
+   load before the tree is built. The builder times the data paths as it
+   builds, and with these nets bare the gate enables read 12 to 13 ns late
+   there, around which it padded the release 1.1 tree by three stages
+   (run record, Clock tree depth of release 1.2).
 #. The tree builder builds clk from the port with its skew bound at
    0.20 ns, so it hangs each gate at the level its branch needs. Unbounded,
    it spends skew on timing and the gated registers spread by 0.4 ns or
@@ -1287,11 +1293,11 @@ gate closed, less about 3 uW for each gate.
        already select their hold muxes
      - 2.4
    * - Host read
-     - Decoded read data, forward hold register, response data, read
-       queue addresses and entries
-     - 944
-     - ret_valid, the hold load, the response load and taken
-     - 2.8
+     - Decoded read data, forward hold register, read queue addresses and
+       entries
+     - 688
+     - ret_valid, the hold load and taken
+     - 2.0
    * - Pulse gather
      - Array write data and enable registers, a gate per word column
      - 528
@@ -1329,7 +1335,11 @@ the cycle that its check_pipe bit marks, and is read only in the next,
 where the following stage, the empty flag (check_pipe[1]) or the count
 (check_pipe[4]) takes it.
 
-The bridge write pin registers (273 flops, br_wr_valid) and the array read
+The bridge read response data (256 flops) stays on its hold mux. Behind
+a gate of its own, its registers were placed in a cluster near the north
+edge, and global routing left 106 gcell edges short of tracks in the
+north-west, where the response pins are (run record, Power of release
+1.2). The bridge write pin registers (273 flops, br_wr_valid) and the array read
 data register (264 flops, arr_rvalid) stay clocked in every cycle, although
 their valid flags would serve as enables. A gate copy takes its clock about
 0.56 ns before its registers at ss (gate and two leaf stages), and its
@@ -1395,7 +1405,7 @@ changes in placement or repair settings that would cut them.
    * - Release 1.1
      - 217.1
    * - Register clock gates
-     - -20.0
+     - -19.2
    * - SRAM clock gates
      - -17.0
    * - More gate copies
@@ -1403,7 +1413,7 @@ changes in placement or repair settings that would cut them.
    * - clk tree
      - about -15
    * - Release 1.2, estimate
-     - about 166, and 181 with no saving in the tree
+     - about 167, and 182 with no saving in the tree
 
 Lane count
 ----------
@@ -1436,8 +1446,10 @@ at ten lanes). The count rule yields to the write goal, so ``NUM_LANES`` is
 RTL freeze
 ----------
 
-The RTL of release 1.2 is frozen at commit f9350ca, which adds the clock
-gates of the Power section to the RTL of the earlier freeze. That freeze,
+The RTL of release 1.2 is frozen at commit 2df5101. It adds the clock
+gates of the Power section to the RTL of the earlier freeze, in commit
+f9350ca, and takes the gate off the bridge read response data again in
+commit 2df5101, after global routing showed its cost. That freeze,
 commit 45848c2, takes an AHB transfer at the first hclk edge after hresetn
 rises (design review, case C7) and stays the RTL of releases 1.0 and 1.1.
 Release 1.2 is therefore a new base: the respin's patches are made against
