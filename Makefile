@@ -370,6 +370,8 @@ signoff:
 	$(MAKE) late-change-reach || echo late-change-reach >> $(SIGNOFF_FAILED)
 	$(MAKE) clock-report || echo clock-report >> $(SIGNOFF_FAILED)
 	$(MAKE) clock-report-bad || echo clock-report-bad >> $(SIGNOFF_FAILED)
+	$(MAKE) power-breakdown || echo power-breakdown >> $(SIGNOFF_FAILED)
+	$(MAKE) power-breakdown-bad || echo power-breakdown-bad >> $(SIGNOFF_FAILED)
 	$(MAKE) handoff || echo handoff >> $(SIGNOFF_FAILED)
 	$(MAKE) handoff-sdc-check-bad || echo handoff-sdc-check-bad >> $(SIGNOFF_FAILED)
 
@@ -378,6 +380,8 @@ signoff:
 	$(MAKE) eco-layout || echo eco-layout >> $(SIGNOFF_FAILED)
 	$(MAKE) eco-report || echo eco-report >> $(SIGNOFF_FAILED)
 	$(MAKE) signoff-run RUN_CONFIG=$(SIGNOFF_ECO_CONFIG) RUN_OUT=$(SIGNOFF_OUT)/eco_full || echo "signoff run $(SIGNOFF_ECO_CONFIG)" >> $(SIGNOFF_FAILED)
+	$(MAKE) power-breakdown POWER_TABLE=$(SIGNOFF_OUT)/eco_full/power/instances.tsv POWER_DESIGN=$(ECO_FINAL)/wve.def \
+	  POWER_CONFIG=$(SIGNOFF_ECO_CONFIG) POWER_OUT=build/power/breakdown_eco.txt || echo power-breakdown-eco >> $(SIGNOFF_FAILED)
 	$(MAKE) gds-xor || echo gds-xor >> $(SIGNOFF_FAILED)
 	$(MAKE) gds-xor-bad || echo gds-xor-bad >> $(SIGNOFF_FAILED)
 	$(MAKE) spare-map-eco || echo spare-map-eco >> $(SIGNOFF_FAILED)
