@@ -401,11 +401,13 @@ until the run that covers it has passed; the state names that run.
        extraction, which reads the base's worst setup at ss 0.03 ns below
        the sign-off's parasitics on release 1.0.
      - low
-     - The func mode's hand-off SDC reads on its own and is checked against
-       the project's SDC (integration notes, Timing views); the two gaps
-       are stated there.
-     - make handoff-sdc-check and its bad case
-     - open, listed
+     - The hand-off SDC of each mode reads on its own and is checked
+       against the project's SDC of that mode at every endpoint
+       (integration notes, Timing views). The hand-off SPEF is still the
+       layout tool's extraction, as stated there.
+     - make handoff-sdc-check and its bad cases of both modes
+     - shift SDC closed (0.000 ns apart in both modes at all three corners
+       on release 1.1's layout); the SPEF gap stays open, listed
    * - P1
      - "After reset the respin behaves as the base" is false: Change A has
        no enable, so an equal-cost word with old flip bit 1 is coded

@@ -243,8 +243,8 @@ repository.
    * - SPEF
      - extracted parasitics of each revision per corner
    * - SDC
-     - constraints of the func mode for each corner, complete and without
-       the input drivers (Timing views)
+     - constraints of the func and shift modes for each corner, complete,
+       and for func also without the input drivers (Timing views)
 
 The SRAM macros have typical Liberty only, so any figure in these views
 that rests on their paths is an estimate. A map of the spare cells that
