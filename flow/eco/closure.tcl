@@ -55,9 +55,12 @@ set slack [expr {[llength $paths] ? [get_property [lindex $paths 0] slack] : "no
 puts [format "eco closure: %s worst %s slack %s ns, %d limit misses off the SRAM pins on %d nets, worst %.3f" \
   $corner [expr {$delay eq "max" ? "setup" : "hold"}] $slack $misses [dict size $nets] $worst]
 
-# Worst slack through each lane's gating
+# Worst slack through each lane's gating, with its path
+set lane_report [open $out/$corner.lanes.rpt w]
+close $lane_report
 foreach net [lsort [get_nets -quiet eco_lane*_replay]] {
   set drivers [get_pins -quiet -of_objects $net -filter "direction == output"]
+  report_checks -path_delay $delay -through $drivers -fields {slew cap fanout} >> $out/$corner.lanes.rpt
   set paths [find_timing_paths -path_delay $delay -through $drivers -group_path_count 1]
   set slack [expr {[llength $paths] ? [format %.3f [get_property [lindex $paths 0] slack]] : "none"}]
   set start [expr {[llength $paths] ? [get_full_name [get_property [lindex $paths 0] startpoint]] : ""}]
