@@ -13,8 +13,16 @@ read_db $::env(ECO_TIMING_DB)
 set ::clock_tree_built 1
 read_sdc $::env(ECO_SDC)
 
-# Extract the routed wires with the kit's rules for the corner
+# Extract the routed wires with the kit's rules for the corner and its cut resistances in ohms. The
+# timer sees the wires only once they are read back from SPEF.
+foreach {layer ohms} {mcon 9.3 via 4.5 via2 3.41 via3 3.41 via4 0.38} {
+  [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+}
+define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(ECO_TIMING_RULES)
+set spef [file rootname $::env(ECO_TIMING_OUT)].spef
+write_spef $spef
+read_spef $spef
 
 # Worst path through each changed point, setup at the slow corner and hold at the fast one
 set delay [expr {[string match ss_* $corner] ? "max" : "min"}]
