@@ -56,13 +56,19 @@ puts [format "eco closure: %s worst %s slack %s ns, %d limit misses off the SRAM
   $corner [expr {$delay eq "max" ? "setup" : "hold"}] $slack $misses [dict size $nets] $worst]
 
 # Worst slack through each lane's gating, with its path
+set lane_drivers [dict create]
+foreach net [get_nets -quiet eco_lane*] {
+  if {[regexp {^eco_lane(\d+)_(replay\d+(_n)?|late_n\d*)$} [get_full_name $net] -> lane]} {
+    dict lappend lane_drivers $lane {*}[get_pins -quiet -of_objects $net -filter "direction == output"]
+  }
+}
 set lane_report [open $out/$corner.lanes.rpt w]
 close $lane_report
-foreach net [lsort [get_nets -quiet eco_lane*_replay]] {
-  set drivers [get_pins -quiet -of_objects $net -filter "direction == output"]
+foreach lane [lsort -integer [dict keys $lane_drivers]] {
+  set drivers [dict get $lane_drivers $lane]
   report_checks -path_delay $delay -through $drivers -fields {slew cap fanout} >> $out/$corner.lanes.rpt
   set paths [find_timing_paths -path_delay $delay -through $drivers -group_path_count 1]
   set slack [expr {[llength $paths] ? [format %.3f [get_property [lindex $paths 0] slack]] : "none"}]
   set start [expr {[llength $paths] ? [get_full_name [get_property [lindex $paths 0] startpoint]] : ""}]
-  puts "eco closure: [get_full_name $net] $slack $start"
+  puts "eco closure: lane $lane $slack $start"
 }
