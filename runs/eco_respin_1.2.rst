@@ -5,8 +5,11 @@ The respin's map of release 1.1 was run on the base of release 1.2, which
 was rebuilt after the clock-gate change to the RTL. Each round below was
 made by ``make eco-layout`` from an empty repair list and judged at the
 closure stage (ss_100C_1v60, kit maximum extraction rules). The closure was
-not met: the best round ends at -0.947 ns worst setup with 19 limit misses,
-against a target of +0.05 ns and none.
+not met. The first map's best round ended at -0.947 ns worst setup with 19
+limit misses, against a target of +0.05 ns and none. With the OR moved to
+the loads (OR by the loads, below), seven of the eight lanes pass, lane 2
+ends at -0.133 ns, and the worst setup of -0.430 ns is the control bit's
+reload to one of its copies, with 37 limit misses.
 
 Cause
 -----
@@ -123,8 +126,8 @@ round Change B takes 5 clk spare flops, 6 MUX2, 7 NOR2, 7 XOR2, 22 NAND2,
 12 INV and 27 BUF. Every route reported 0 cells added, moved or resized,
 legal placement, no open wiring and no DRC violation after fill.
 
-What limits the closure
------------------------
+What limited the first map
+--------------------------
 
 Lanes 2 and 4 still fail, and both take their first gates in set 65, east
 of their iteration registers, while their far loads lie west. The four
@@ -147,12 +150,268 @@ remaining limit misses are the bit's reload to a copy (0.94 ns at
 ``spare_67_buf_949``), word 5's fo register (0.86 ns, a base net that the
 repair leaves alone) and seven pins within 0.02 ns of the limit.
 
+OR by the loads
+---------------
+
+In the rounds above the last gate of each lane stood by the lane control
+and a spare buffer chain carried replay to the far loads, so a lane's
+replay path gained the whole wire west. From round 2 the base's replay net
+and its buffers stay as they are up to the loads. The map groups each
+lane's moved loads into clusters (one base net and polarity, within 100 um)
+and builds the OR in the set nearest each cluster, from the base net at
+that spot and late = bit & (iteration >= 2). Late is active low and comes
+from registers only: the lane's first set joins the iteration bits from
+their registers, and a NAND2 adds the bit from its nearest copy. The OR is
+an INV and a NAND2, with an inverter after it for loads of the complement.
+Since the base net feeds the OR where it fed the load, it gets no long-net
+buffer.
+
+Round 2 put one NAND2 for the bit by the first set and carried late on
+buffers at hops of 170 um. Where a set by the loads had no NAND2 left, a
+MUX2 with late on its select took the OR. Both were slow (closure lane
+reports, first repair round)::
+
+   1.07    9.97 v spare_59_mux2_833/X (sky130_fd_sc_hd__mux2_1)
+   0.61    8.90 ^ spare_52_buf_739/X (sky130_fd_sc_hd__buf_2)
+
+and the bit reached lane 1's NAND2 through five buffers of the tree for
+bit loads 50 to 160 um from its flop (10.28 ns at the NAND2, -0.91 ns).
+The changes after it, each judged from an empty repair list:
+
+- Round 3: every bit load beyond 50 um takes a copy flop, late hops are
+  280 um, the MUX2 counts as 250 um more wire, each lane's clusters take
+  their sets before the bit's NAND2, and the first set uses an INV on
+  iteration bit 3 before an XOR2 (0.15 against 0.5 ns).
+- Round 4: a cluster more than 280 um from the first set takes a NAND2 of
+  its own for the bit, since one NAND2 for clusters east and west of lane
+  2 stood 130 um east of its first set.
+- Round 5: the MUX2 takes replay on its select and late on a data input,
+  and late may reach 300 um without a buffer. Late still took 0.8 to 0.96
+  ns through the MUX2_1 and 0.7 ns through an XOR2_1 used as inverter.
+- Round 6: each lane's first set is ranked by its span to the iteration
+  registers plus half that to the farthest load, which moves lane 2 from
+  set 65 to set 58, west of its registers.
+- Round 7: the MUX2 counts as 400 um more wire, and a NOR2 is the inverter
+  before an XOR2. No lane takes a MUX2 for the OR.
+
+Worst setup through each lane's gating in ns, closure stage:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Round
+     - Lane 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+     - Worst setup
+     - Limit misses
+     - Change B spares
+   * - 2, first repair round
+     - +0.060
+     - -0.981
+     - -0.484
+     - +0.082
+     - -0.794
+     - +1.399
+     - +0.073
+     - -0.552
+     - -0.981
+     - 35 on 9 nets
+     - 98
+   * - 2, after repair round 4
+     - -0.013
+     - -0.914
+     - -0.457
+     - +0.152
+     - -0.727
+     - +1.417
+     - +0.066
+     - -0.531
+     - -0.914
+     - 37 on 8 nets
+     - 
+   * - 3, first repair round
+     - +0.240
+     - +0.891
+     - -0.640
+     - +1.027
+     - +0.162
+     - +0.792
+     - +0.880
+     - +0.255
+     - -0.640
+     - 47 on 13 nets
+     - 90
+   * - 4, first repair round
+     - +0.499
+     - +0.799
+     - -0.117
+     - +1.340
+     - -0.215
+     - +0.903
+     - +0.363
+     - +0.329
+     - -0.296
+     - 44 on 12 nets
+     - 98
+   * - 5, first repair round
+     - +0.052
+     - +1.465
+     - -0.381
+     - +0.626
+     - +0.013
+     - +1.551
+     - +0.001
+     - -0.227
+     - -0.381
+     - 36 on 10 nets
+     - 85
+   * - 6, first repair round
+     - +0.772
+     - +1.649
+     - -0.669
+     - +1.361
+     - -0.541
+     - +0.809
+     - +1.175
+     - +0.676
+     - -0.669
+     - 35 on 11 nets
+     - 84
+   * - 7, first repair round
+     - +0.307
+     - +0.287
+     - -0.066
+     - +1.349
+     - +0.127
+     - +0.805
+     - +0.509
+     - +1.592
+     - -0.531
+     - 42 on 12 nets
+     - 92
+   * - 7, after repair rounds 2 and 3
+     - +0.363
+     - +0.286
+     - -0.133
+     - +1.200
+     - +0.231
+     - +0.801
+     - +0.833
+     - +1.516
+     - -0.430
+     - 37 on 11 nets
+     - 99
+
+The committed map is round 7. Its repair round 4 added no net. Change A
+takes 24 NAND2, 11 INV and 3 BUF, as before. Change B takes 7 clk spare
+flops, 3 MUX2, 8 NOR2, 35 NAND2, 22 INV and 24 BUF, and no XOR2. The
+route reported 0 cells added, moved or resized, legal placement, no open
+wiring, no DRC violation after fill, and no net breaking the antenna rule
+with 7 spare diodes. ``make eco-map-bad`` passed on this map (both bad
+cases fail on their named items).
+
+Two trials were not kept. A NOR2 form of the OR (a NOR2 between an
+inverter on late and one on replay), offered at 120 um more wire, was never
+taken, since no cluster had a set with it that stood 120 um nearer than a
+set with a NAND2, and the map came out the same as round 7. Ranking the bit's
+NAND2 by half its distance from the first set as well gave lane 2
+-0.022 ns, but lane 4 -0.299 ns and the reload to the copy at set 80
+-0.964 ns (first repair round).
+
+Hold and slack report
+---------------------
+
+``make eco-report`` first gave lane 2 +2.837 ns of setup where the closure
+gave -0.133 ns. The report's timing script extracted the wires but never
+read them back, and the timer sees wires only from SPEF. The script now
+writes and reads the SPEF with the closure's cut resistances, and both
+agree on every lane. Its table for round 7 (was = base, is = respin):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Setup was
+     - Setup is
+     - Hold was
+     - Hold is
+   * - B lane 2
+     - 2.168
+     - -0.133
+     - 0.804
+     - 0.917
+   * - B lane 4
+     - 2.356
+     - 0.231
+     - 0.845
+     - 1.043
+   * - B lane 1
+     - 3.424
+     - 0.286
+     - 0.865
+     - 1.050
+   * - B control bit
+     - 
+     - 2.024
+     - 
+     - 0.430
+   * - A word 1
+     - 1.601
+     - -0.280
+     - 0.404
+     - 0.527
+   * - A word 7
+     - 1.237
+     - -0.236
+     - 0.407
+     - 0.442
+
+Hold at ff_n40C_1v95 is positive on every changed path, +0.430 ns at the
+least (the control bit) and +0.762 ns or more through the lane gating. The
+OR adds gates to the replay path, and late starts at registers and passes
+at least four gates, so neither path races.
+
+What limits the closure now
+---------------------------
+
+Lane 2 fails by 0.133 ns on its far load. Its iteration registers stand at
+x = 1,533 um and the load at x = 1,123 um, and late covers the distance in
+two NAND2_2 stages after the first set (round 7, closure lane report)::
+
+   0.88    8.01 v spare_58_nand2_812/Y (sky130_fd_sc_hd__nand2_2)
+   0.80    8.81 ^ spare_51_nand2_715/Y (sky130_fd_sc_hd__nand2_2)
+   0.37    9.18 v spare_44_nand2_616/Y (sky130_fd_sc_hd__nand2_2)
+   1.44   10.62 v _078567_/X (sky130_fd_sc_hd__or3_2)
+
+The first set's NAND2 drives the bit's NAND2s of both of lane 2's
+clusters, 137 um west and 280 um east, since the lane sets (51, 52, 57 to
+60, 65, 66, 72 and 73) have no NAND2 left after the first sets and the
+clusters. The same fan-out misses the slew limit on lanes 0 and 2 (the
+first set's NAND2 outputs, up to 0.65 ns over), and the repair finds no
+free buffer or inverter pair within 100 um of those drivers.
+
+The worst setup is the bit's reload to its copy ``spare_80_flop_clk_0``
+(-0.430 ns from ``u_regs.access_addr[8]``), which serves the bit's NAND2 of
+lane 6 in set 80. Change A's words 1 and 7 miss by 0.280 and 0.236 ns on
+paths that the map did not change. Their slack in the first map's rounds
+was not recorded, so it is not known whether the new routing of the lane
+nets moved them. The other limit misses are on the base replay nets of lanes
+4, 5 and 6, which now reach an OR as far as 236 um away (lane 4, 0.22 ns
+over at most), the bit's reload tree, and word 5's fo register (0.11 ns,
+as before).
+
 Not done
 --------
 
-Since the closure was not met, these were not run: the hold check at
-ff_n40C_1v95, ``make eco-report``, ``make eco-eqcheck-routed`` and the
-partial sign-off run of slack and electrical. ``make eco-map-bad`` passed
-on the final map (both bad cases fail on their named items). The closure
-stage now also writes the worst path through each lane's gating to
-``ss_100C_1v60.lanes.rpt``.
+Since the closure was not met, ``make eco-eqcheck-routed`` and the partial
+sign-off run of slack and electrical were not run, and the routed netlist
+of round 7 has not been compared with the patched RTL. The hold check ran
+through ``make eco-report`` on round 7's layout (Hold and slack report).
+The closure stage writes the worst path through each lane's gating, all of
+its clusters together, to ``ss_100C_1v60.lanes.rpt``.
