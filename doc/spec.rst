@@ -1396,6 +1396,14 @@ The timing repair is not changed by this plan. The repair's nets that draw
 the most are ranked in the same run record, by power and length, with the
 changes in placement or repair settings that would cut them.
 
+The base of release 1.2 draws 164.5 mW on the workload in its whole
+sign-off run: the register gates took 19.8 mW, the SRAM gates 18.3 mW and
+the tree 14.8 mW (run record, Power of release 1.2). The clk tree is 14 to
+19 stages deep with 3,808 cells. Its skew (0.308 ns) and mean insertion
+(5.421 ns) at ss still miss the Clock tree section's targets and are
+listed, while the SRAM clock pins lie -0.027 to +0.133 ns from their
+registers.
+
 .. list-table:: Estimate, workload at tt_025C_1v80
    :header-rows: 1
    :widths: 60 20
