@@ -238,3 +238,52 @@ Each row is a run that decided something; its record is the file named.
      - 0 router, 0 DRC; layer XOR PASS
      - die 6.30 mm2; respin 0 cells added, moved, resized or removed
      - release_1.1.rst
+   * - Release 1.1 base rebuilt, sign-off power check alone
+     - power (217.101 mW, the recorded figure)
+     -
+     -
+     -
+     -
+     -
+     -
+     - power_1.2.rst, power_breakdown_1.1.txt
+   * - Release 1.2 RTL, first layout (bridge write and array read
+       registers gated by their port valid flags)
+     - detailed route
+     - -0.453 at global route (br_wr_data into its pin register)
+     -
+     -
+     - 3,773 at global route
+     -
+     -
+     - power_1.2.rst
+   * - Release 1.2 RTL with the response data gated, enables buffered
+       before the tree
+     - global route; the router stopped with 329 violations after the
+       routed repair's third round
+     - -0.874 at global route
+     -
+     -
+     - 4,684 tracks, 106 edges short (north-west)
+     -
+     -
+     - power_1.2.rst
+   * - The same with the response data on its hold mux (trial, then the
+       RTL of commit 2df5101)
+     - global route
+     - -0.203 at global route
+     -
+     -
+     - 1,143 tracks, 0 edges short
+     -
+     -
+     - power_1.2.rst
+   * - Release 1.2 base, whole run full
+     - base GDS, sign-off (SIGNOFF PASS, 164.5 mW)
+     - +0.324 (slow corner)
+     - 0
+     - +0.155 (fast corner)
+     -
+     - 0 router, 0 DRC
+     - die 6.30 mm2, 59.3%; 256 spare sets, 3.21%
+     - power_1.2.rst, signoff_1.2_excerpt.txt
