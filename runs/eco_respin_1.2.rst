@@ -4,12 +4,13 @@ Respin on the base of release 1.2
 The respin's map of release 1.1 was run on the base of release 1.2, which
 was rebuilt after the clock-gate change to the RTL. Each round below was
 made by ``make eco-layout`` from an empty repair list and judged at the
-closure stage (ss_100C_1v60, kit maximum extraction rules). The closure was
-not met. The first map's best round ended at -0.947 ns worst setup with 19
-limit misses, against a target of +0.05 ns and none. With the OR moved to
-the loads (OR by the loads, below), seven of the eight lanes pass, lane 2
-ends at -0.133 ns, and the worst setup of -0.430 ns is the control bit's
-reload to one of its copies, with 37 limit misses.
+closure stage (ss_100C_1v60, kit maximum extraction rules). The first map's
+best round ended at -0.947 ns worst setup with 19 limit misses, against a
+target of +0.05 ns and none. With the OR moved to the loads (OR by the
+loads, below), round 7 ended at -0.430 ns with 37 limit misses. With each
+word's select in one set and the bit's copies by the reload MUX (Select in
+one set, copies by the MUX), round 11 meets setup at +0.074 ns, every lane
+at +0.097 ns or more, but 36 limit misses on 11 nets remain.
 
 Cause
 -----
@@ -324,6 +325,199 @@ NAND2 by half its distance from the first set as well gave lane 2
 -0.022 ns, but lane 4 -0.299 ns and the reload to the copy at set 80
 -0.964 ns (first repair round).
 
+Select in one set, copies by the MUX
+------------------------------------
+
+Three causes were found in the closure reports of round 7.
+
+Words 1 and 7 of Change A missed on the respin's own select, not on a base
+path that a reroute had slowed. The path runs from the cost compare through
+eq into the select's NAND2 with fo, which stood in the next set 135 um away,
+and back to the joining NAND2. A set holds two NAND2s, so the third always
+went elsewhere (round 7, closure paths report)::
+
+   0.46   10.37 v spare_74_nand2_1036/Y (sky130_fd_sc_hd__nand2_2)
+   0.39   10.76 ^ spare_67_nand2_938/Y (sky130_fd_sc_hd__nand2_2)
+  -0.28   slack (VIOLATED)
+
+The bit's reload reached the copy at set 80 through the root and three more
+buffers, since the tree split a pair of loads 280 um apart and then put a
+buffer beside each single load. That copy served the gates of lanes 5 and 6
+in set 80, 660 um from the reload MUX.
+
+The gate of iteration >= 2 in set 58 drove both far gates with the bit of
+lanes 0 and 2, and the repair found no free buffer within 100 um.
+
+The map now does the following:
+
+- Each word's select takes two NAND2s, a NOR2 and two INVs in one set, as
+  NAND(NAND(eq, fo), INV(NOR(eq, INV(inv)))). Change A needs no NAND2 from
+  the sets by the lanes.
+- Each group of the bit's loads takes a copy flop within 300 um of the
+  reload MUX, the one nearest the group. The tree drives one or two loads
+  within 300 um directly, allows 100 fF, and splits along the axis that
+  leaves the smaller halves.
+- The repair splits a net that a spare drives. A free buffer up to 250 um
+  out, at most 100 um off the way to the farthest load, takes the loads
+  nearer to it than to the driver, where that cuts the driver's reach by a
+  quarter. The bit's reload tree is left as planned.
+
+Round 8 had the first change and the tree's two-load rule. Its first repair
+round gave -0.531 ns at the copy in set 80, and its second map stopped on an
+error in the new repair code. Round 9 added the copies by the MUX, which
+brought the reload to -0.080 ns in its first repair round, but its repair
+accepted any buffer within 250 um as the nearest one. It put a buffer on the root of the reload tree,
+which cost the copies 0.5 ns, and one on the read-back (-0.14 ns). Round 10
+corrected the repair and added the axis rule and the 100 fF. Its worst path
+after the repair is word 1's select at +0.078 ns (closure paths report,
+``cost0_4[7]`` to ``target5[28]``).
+
+Setup slack in ns through each lane's gating, closure stage:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Round
+     - Lane 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+     - Worst setup
+     - Limit misses
+   * - 7, after repair rounds 2 and 3
+     - +0.363
+     - +0.286
+     - -0.133
+     - +1.200
+     - +0.231
+     - +0.801
+     - +0.833
+     - +1.516
+     - -0.430
+     - 37 on 11 nets
+   * - 8, first repair round
+     - +0.340
+     - +0.308
+     - -0.078
+     - +1.266
+     - +0.080
+     - +0.812
+     - +0.597
+     - +1.497
+     - -0.531
+     - 35 on 11 nets
+   * - 9, first repair round
+     - +0.350
+     - +0.271
+     - -0.009
+     - +1.298
+     - +0.061
+     - +0.801
+     - +0.539
+     - +1.460
+     - -0.080
+     - 39 on 13 nets
+   * - 9, after repair round 2
+     - +0.302
+     - +0.194
+     - +0.224
+     - +0.959
+     - +0.102
+     - +0.826
+     - +0.688
+     - +1.507
+     - -0.595
+     - 29 on 9 nets
+   * - 10, first repair round
+     - +0.360
+     - +0.282
+     - -0.111
+     - +1.295
+     - +0.022
+     - +0.777
+     - +0.510
+     - +1.459
+     - -0.111
+     - 47 on 13 nets
+   * - 10, after repair round 2
+     - +0.392
+     - +0.292
+     - +0.235
+     - +1.170
+     - +0.088
+     - +0.795
+     - +0.781
+     - +1.433
+     - +0.078
+     - 40 on 10 nets
+   * - 11, after repair round 2
+     - +0.151
+     - +0.249
+     - +0.260
+     - +1.079
+     - +0.097
+     - +0.752
+     - +0.746
+     - +1.503
+     - +0.074
+     - 36 on 11 nets
+
+In round 10 the repair still put a buffer by the driver for both far gates
+with the bit of lanes 0, 3 and 6, where no buffer stood on the way, and that
+buffer missed by up to 0.67 ns. In round 11 such a buffer takes only the
+loads on the side of the farthest one, and the repair finds base nets whose
+names hold brackets, which it had taken for nets that the respin did not
+change. Lane 0 gives up 0.24 ns of its slack, and the worst miss drops to
+0.23 ns.
+
+The committed map is round 11. Its repair round 3 added no net. Change A
+takes 16 NAND2, 8 NOR2, 19 INV and 1 BUF. Change B takes 7 clk spare flops,
+3 MUX2, 8 NOR2, 35 NAND2, 22 INV and 20 BUF. The route reported 0 cells
+added, moved or resized, legal placement, no open wiring, no DRC violation
+after fill, and no net breaking the antenna rule with 8 spare diodes.
+``make eco-map-bad`` passed on this map (both bad cases fail on their named
+items).
+
+Two trials on top of round 11 were not kept. Letting the repair take a
+buffer on the way for base nets too found none for the replay of lanes 4 and
+6, and the layout came out the same. Giving a net from an earlier repair one
+more buffer on the way to a single load beyond 250 um found one only for
+write data bit 3, and the repair rounds ended at +0.074 ns with 39 misses,
+0.26 ns over at worst.
+
+Round 11 meets the setup target of +0.05 ns but not the limits. Its 36
+misses lie on these nets:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Nets
+     - Worst slew over 0.75 ns
+     - Cause
+   * - ``eco_repair_buf6``
+     - 0.23 ns
+     - write data bit 3 reaches the reload MUX 560 um from its buffer
+   * - Base replay of lane 4
+     - 0.23 ns
+     - the OR's inverter 236 um from the register, with no free buffer
+       within 100 um of it or on the way
+   * - Repair buffers 1, 3 and 5
+     - 0.19 ns
+     - each carries one far gate with the bit, 415 to 440 um away
+   * - Reload tree (next_buf5 to 7)
+     - 0.14 ns
+     - the copies' D pins, which the repair leaves alone
+   * - Base replay of lane 6
+     - 0.12 ns
+     - as lane 4, 187 um
+   * - ``eco_lane0_late2``, ``eco_lane2_late2``
+     - 0.09 ns
+     - the gate of iteration >= 2 in set 58 keeps one far gate
+
 Hold and slack report
 ---------------------
 
@@ -373,7 +567,53 @@ agree on every lane. Its table for round 7 (was = base, is = respin):
      - 0.442
 
 Hold at ff_n40C_1v95 is positive on every changed path, +0.430 ns at the
-least (the control bit) and +0.762 ns or more through the lane gating. The
+least (the control bit) and +0.762 ns or more through the lane gating.
+
+On round 11's layout the same report gives the following setup at ss and
+hold at ff (was = base, is = respin):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Setup was
+     - Setup is
+     - Hold was
+     - Hold is
+   * - A word 1
+     - 1.601
+     - 0.074
+     - 0.404
+     - 0.455
+   * - A word 7
+     - 1.237
+     - 0.562
+     - 0.407
+     - 0.480
+   * - B lane 0
+     - 3.176
+     - 0.151
+     - 0.662
+     - 0.762
+   * - B lane 4
+     - 2.356
+     - 0.097
+     - 0.845
+     - 1.040
+   * - B control bit
+     - 
+     - 2.025
+     - 
+     - 0.436
+   * - Read to arr_cancel
+     - 0.456
+     - 0.388
+     - 1.037
+     - 1.038
+
+Hold is +0.407 ns or more on every changed path (word 3 the least). The
+read's own path to ``arr_cancel`` loses 0.068 ns to the extra wiring near
+the scheduler and stays positive. The
 OR adds gates to the replay path, and late starts at registers and passes
 at least four gates, so neither path races.
 
@@ -409,9 +649,27 @@ as before).
 Not done
 --------
 
-Since the closure was not met, ``make eco-eqcheck-routed`` and the partial
-sign-off run of slack and electrical were not run, and the routed netlist
-of round 7 has not been compared with the patched RTL. The hold check ran
-through ``make eco-report`` on round 7's layout (Hold and slack report).
-The closure stage writes the worst path through each lane's gating, all of
-its clusters together, to ``ss_100C_1v60.lanes.rpt``.
+The limits are not met on round 11 (36 misses on 11 nets, listed under
+Select in one set, copies by the MUX). ``make eco-eqcheck-routed`` passed on
+round 11's routed netlist, with registers matched freely, scan_en held at 0
+and 11 boxes compared at their pins. Words 1 and 7 were not timed on the
+base with the sign-off parasitics. Their paths through the select do not
+exist in the base, and the paths report of round 7 shows the detour through
+the next set as their cause.
+
+The partial sign-off run (``signoff run signoff/wve_eco.toml --only
+slack,electrical``) on round 11 gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Result
+   * - Slack
+     - pass, 42 of 42 items, setup +0.248 ns and hold +0.154 ns
+   * - Electrical
+     - fail, 17 of 19 items, slew at ss_100C_1v60 in the func and shift
+       modes: 36 pins over, worst 0.965 ns on ``spare_51_diode_726``
+       (write data bit 3 at the reload MUX)
+
+The whole sign-off was not run.
