@@ -479,7 +479,10 @@ until the run that covers it has passed; the state names that run.
        RTL patches are made again against it, and the respin's map,
        closure and frozen check run again on the new base.
      - make eco-src and the respin's whole sign-off on the base of release 1.2
-     - open until the respin's whole run
+     - patches closed (the copy applies without offset, its testbench passes
+       and its netlist equals the patched RTL); the respin's map on the new
+       base misses the slew limit on 36 pins after three attempts, so its
+       sign-off stays open (whole run eco_full)
    * - W2
      - Gating the bridge write pin registers with br_wr_valid and the
        array read register with arr_rvalid puts the port's enable on gate
@@ -492,7 +495,7 @@ until the run that covers it has passed; the state names that run.
        gates read -0.453 ns from br_wr_data[148] to its pin register at
        global route.
      - the base's whole sign-off, slack
-     - open until the base's whole run
+     - closed (whole run full of release 1.2, setup +0.324 ns)
    * - W3
      - The gate in front of each SRAM clock pin adds about 0.3 ns at ss.
        The alignment step only delays early pins, and release 1.1 already
@@ -502,7 +505,7 @@ until the run that covers it has passed; the state names that run.
        the clock report judges each pin against the registers on its
        inputs and read data. A late pin stays a listed miss.
      - clock report of the base's whole run
-     - open until the clock report
+     - closed (clock report of release 1.2, SRAM pins -0.027 to +0.133 ns)
    * - W4
      - The pulse gather's flop that keeps the pin gate open for the cycle
        after a grant has no effect that the testbench sees, because the
@@ -523,7 +526,7 @@ until the run that covers it has passed; the state names that run.
      - Figures corrected in the specification; run records "Power of
        release 1.2" and "Clock tree depth of release 1.2" written.
      - the run records
-     - open until both records are in
+     - closed
    * - W6
      - With the bridge read response data behind a clock gate of its own,
        its 256 registers were placed in a cluster near the north edge, and
@@ -535,4 +538,4 @@ until the run that covers it has passed; the state names that run.
        same layout settings global routing then had no edge short of
        tracks (run record, Power of release 1.2).
      - the base's whole sign-off, routing
-     - open until the base's whole run
+     - closed (whole run full of release 1.2, 0 router violations, 0 DRC)
