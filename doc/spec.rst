@@ -1537,6 +1537,14 @@ lane's bank and pulse stage, so the gating repeats for each of the 8
 lanes. The bit's own net runs from the flop to the eight lanes' gates and
 the CTRL read path, and takes a spare buffer where its slew needs one.
 
+On the base of release 1.2 the lanes' far replay loads lie 300 to 450 um
+west of the lane controls, so the map builds each lane's OR beside each
+cluster of replay loads, from the base's own buffered replay net, and
+carries late = NO_LATE_CANCEL & k >= 2 there from registers. Change A's
+select stands in one set a word, as NAND(NAND(eq, fo), INV(NOR(eq,
+INV(inv)))). As built, Change A took 44 spare cells and Change B 95, with
+8 spare diodes (run record, Respin on the base of release 1.2).
+
 Measured figures
 ----------------
 
