@@ -287,3 +287,23 @@ Each row is a run that decided something; its record is the file named.
      - 0 router, 0 DRC
      - die 6.30 mm2, 59.3%; 256 spare sets, 3.21%
      - power_1.2.rst, signoff_1.2_excerpt.txt
+   * - Release 1.2 respin, map attempts 1 to 3 on the new base (rounds 1
+       to 11)
+     - respin closure
+     - -0.947, then -0.430, then +0.074 (closure at ss)
+     -
+     - +0.407 or more on the changed paths (fast corner)
+     -
+     - 36 limit misses on 11 nets in the last round
+     - 0 cells added, moved or resized in every round
+     - eco_respin_1.2.rst
+   * - Release 1.2 respin, whole run eco_full
+     - respin GDS, sign-off (SIGNOFF OPEN, open: electrical)
+     - +0.248 (slow corner)
+     - 0
+     - +0.154 (fast corner)
+     -
+     - 0 router, 0 DRC; frozen 7 of 7; layer XOR PASS; 36 pins over the
+       slew limit (worst 0.965 ns), listed
+     - 164.5 mW; 147 spares used
+     - eco_respin_1.2.rst, signoff_eco_1.2_excerpt.txt

@@ -672,4 +672,10 @@ slack,electrical``) on round 11 gave:
        modes: 36 pins over, worst 0.965 ns on ``spare_51_diode_726``
        (write data bit 3 at the reload MUX)
 
-The whole sign-off was not run.
+The whole sign-off run ``eco_full`` on round 11 then ended SIGNOFF OPEN:
+29 passed and electrical open on the same 36 slew pins, which stand in the
+pending list after three map attempts. Setup (+0.248 ns), hold
+(+0.154 ns), power (164.5 mW), the frozen check (7 of 7 keep items), and 0
+cells added, removed, moved or resized all passed, and ``make gds-xor``
+found no difference on li1 or below (excerpt in
+``signoff_eco_1.2_excerpt.txt``).

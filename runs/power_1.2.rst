@@ -266,10 +266,16 @@ registers and on to the write buffer slots, and the array read data to the
 lanes, carry the most, and no placement of those registers shortens the
 crossings. No repair setting was changed in this release.
 
+Respin
+------
+
+The respin on the new base draws 164.5 mW in its whole run ``eco_full``
+(``power_breakdown_eco_1.2.txt``), 0.03 mW more than the base, and meets the
+goal too. That run ends SIGNOFF OPEN on the respin's listed slew misses
+(run record, Respin on the base of release 1.2).
+
 Not run
 -------
 
-The power of the respin on the new base is not measured yet, since its map
-does not close timing (run record, Respin on the base of release 1.2). No glitch power
-is counted, because the sign-off's activity comes from a run without cell
-delays.
+No glitch power is counted, because the sign-off's activity comes from a
+run without cell delays. The release runs of release 1.2 were not made.
