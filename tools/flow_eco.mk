@@ -37,8 +37,10 @@ eco-base:
 	cmp -s $(ECO_BASE_DEF) $(ECO_DIR)/base/wve.def || cp $(ECO_BASE_DEF) $(ECO_DIR)/base/wve.def
 	@base_sum=$$(sha256sum < $(ECO_BASE_DB) | cut -c1-64); \
 	if [ "$$base_sum" != "$$(cat $(ECO_FLOW)/repair_base.txt 2>/dev/null)" ]; then \
-	  echo "eco: new base database, the repair list starts empty"; : > $(ECO_REPAIR_LIST); echo "$$base_sum" > $(ECO_FLOW)/repair_base.txt; fi
+	  echo "eco: new base database, the repair and split lists start empty"; : > $(ECO_REPAIR_LIST); : > $(ECO_SPLIT_LIST); \
+	  echo "$$base_sum" > $(ECO_FLOW)/repair_base.txt; fi
 	test -f $(ECO_REPAIR_LIST) || : > $(ECO_REPAIR_LIST)
+	test -f $(ECO_SPLIT_LIST) || : > $(ECO_SPLIT_LIST)
 
 # Setup margin of each lane's replay in the base, which the lane's gating may spend
 eco-margins: eco-base
@@ -49,10 +51,10 @@ eco-margins: eco-base
 # Map the changes onto free spares
 eco-map: eco-margins
 	@$(call ECO_STAGE,map,$(ECO_BASE_DB) flow/eco/map.tcl flow/eco/netlist.tcl $(ECO_KIT_LIB)/sky130_fd_sc_hd__tt_025C_1v80.lib \
-	  $(ECO_REPAIR_LIST) $(ECO_FLOW)/margins.txt,$(ECO_FLOW)/1_map.odb $(ECO_FLOW)/touched_nets.txt $(ECO_FLOW)/paths.txt \
+	  $(ECO_REPAIR_LIST) $(ECO_SPLIT_LIST) $(ECO_FLOW)/margins.txt,$(ECO_FLOW)/1_map.odb $(ECO_FLOW)/touched_nets.txt $(ECO_FLOW)/paths.txt \
 	  $(ECO_FLOW)/spares.txt,\
 	  ECO_LIBERTY=$(ECO_KIT_LIB)/sky130_fd_sc_hd__tt_025C_1v80.lib ECO_BASE_DB=$(ECO_BASE_DB) ECO_OUT=$(ECO_FLOW) \
-	  ECO_REPAIR=$(ECO_REPAIR_LIST) ECO_MARGINS=$(ECO_FLOW)/margins.txt ECO_MAPPED_DB=$(ECO_FLOW)/1_map.odb \
+	  ECO_REPAIR=$(ECO_REPAIR_LIST) ECO_SPLIT=$(ECO_SPLIT_LIST) ECO_MARGINS=$(ECO_FLOW)/margins.txt ECO_MAPPED_DB=$(ECO_FLOW)/1_map.odb \
 	  $(ECO_RUN) flow/eco/map.tcl)
 	@grep "^# Change" $(ECO_FLOW)/spares.txt
 
@@ -90,20 +92,25 @@ eco-closure: eco-route
 	@grep "^eco closure" $(ECO_FLOW)/closure.log
 
 # Rounds of map, route and timing: each round adds the nets that missed a limit to the repair list, which
-# the next map buffers, until a round adds none or ECO_ROUNDS have run
+# the next map buffers, and those that missed although the repair list held them to the split list, whose
+# nets the next map splits with a repeater, until a round adds none or ECO_ROUNDS have run
 ECO_REPAIR_LIST = $(ECO_FLOW)/repair_nets.txt
-ECO_ROUNDS ?= 4
+ECO_SPLIT_LIST = $(ECO_FLOW)/split_nets.txt
+ECO_ROUNDS ?= 8
 
 eco-repair: eco-base
 	@for round in $$(seq 1 $(ECO_ROUNDS)); do \
-	  echo "eco: repair round $$round, $$(grep -c . $(ECO_REPAIR_LIST)) nets listed"; \
+	  echo "eco: repair round $$round, $$(grep -c . $(ECO_REPAIR_LIST)) nets listed for repair, $$(grep -c . $(ECO_SPLIT_LIST)) to split"; \
 	  $(MAKE) --no-print-directory eco-closure || exit 1; \
 	  sort -u $(ECO_REPAIR_LIST) $(ECO_CLOSURE)/ss_100C_1v60.repair.txt | grep . > $(ECO_FLOW)/repair_next.txt; \
-	  if cmp -s $(ECO_FLOW)/repair_next.txt $(ECO_REPAIR_LIST); then echo "eco: repair: no new net"; break; fi; \
+	  { cat $(ECO_SPLIT_LIST); sort -u $(ECO_CLOSURE)/ss_100C_1v60.repair.txt | grep . | comm -12 - $(ECO_REPAIR_LIST); } \
+	    | sort -u | grep . > $(ECO_FLOW)/split_next.txt; \
+	  if cmp -s $(ECO_FLOW)/repair_next.txt $(ECO_REPAIR_LIST) && cmp -s $(ECO_FLOW)/split_next.txt $(ECO_SPLIT_LIST); then \
+	    echo "eco: repair: no new net"; break; fi; \
 	  if [ $$round -eq $(ECO_ROUNDS) ]; then echo "eco: repair: stopped after $(ECO_ROUNDS) rounds with new nets"; break; fi; \
-	  mv $(ECO_FLOW)/repair_next.txt $(ECO_REPAIR_LIST); \
-	done; rm -f $(ECO_FLOW)/repair_next.txt
-	@echo "eco: repair list $(ECO_REPAIR_LIST), $$(grep -c . $(ECO_REPAIR_LIST)) nets"
+	  mv $(ECO_FLOW)/repair_next.txt $(ECO_REPAIR_LIST); mv $(ECO_FLOW)/split_next.txt $(ECO_SPLIT_LIST); \
+	done; rm -f $(ECO_FLOW)/repair_next.txt $(ECO_FLOW)/split_next.txt
+	@echo "eco: repair list $(ECO_REPAIR_LIST), $$(grep -c . $(ECO_REPAIR_LIST)) nets; split list $(ECO_SPLIT_LIST), $$(grep -c . $(ECO_SPLIT_LIST)) nets"
 
 # Stream the GDS as the base flow does, with its layer map and fill, LEF paths counted from the DEF's
 # folder, then the pin shapes and fill of tools/flow_gds.py
