@@ -479,10 +479,12 @@ until the run that covers it has passed; the state names that run.
        RTL patches are made again against it, and the respin's map,
        closure and frozen check run again on the new base.
      - make eco-src and the respin's whole sign-off on the base of release 1.2
-     - patches closed (the copy applies without offset, its testbench passes
-       and its netlist equals the patched RTL); the respin's map on the new
-       base misses the slew limit on 36 pins after three attempts, so its
-       sign-off stays open (whole run eco_full)
+     - closed: the patches (the copy applies without offset, its testbench
+       passes and its netlist equals the patched RTL), and the respin on the
+       new base, whose fourth map attempt splits the long nets with
+       repeaters; whole run eco_full of the map of commit df25a5f: SIGNOFF
+       PASS, 0 slew pins, setup +0.206 ns, hold +0.155 ns, 0 cells changed
+       (run record, Respin on the base of release 1.2)
    * - W2
      - Gating the bridge write pin registers with br_wr_valid and the
        array read register with arr_rvalid puts the port's enable on gate

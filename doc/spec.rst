@@ -1542,8 +1542,13 @@ west of the lane controls, so the map builds each lane's OR beside each
 cluster of replay loads, from the base's own buffered replay net, and
 carries late = NO_LATE_CANCEL & k >= 2 there from registers. Change A's
 select stands in one set a word, as NAND(NAND(eq, fo), INV(NOR(eq,
-INV(inv)))). As built, Change A took 44 spare cells and Change B 95, with
-8 spare diodes (run record, Respin on the base of release 1.2).
+INV(inv)))). A net that still misses the slew limit after its repair
+buffer is split by a repeater from any set in reach: a spare BUF, two
+inverters of one set, or on a base register's net a MUX2 with its select
+tied. The reload tree's nets take the repeater beside their own BUF, so the
+copies stay within the root and two more stages of the reload MUX. As
+built, Change A took 44 spare cells and Change B 108, with 6 spare diodes
+(run record, Respin on the base of release 1.2, Fourth attempt).
 
 Measured figures
 ----------------

@@ -297,7 +297,8 @@ Each row is a run that decided something; its record is the file named.
      - 36 limit misses on 11 nets in the last round
      - 0 cells added, moved or resized in every round
      - eco_respin_1.2.rst
-   * - Release 1.2 respin, whole run eco_full
+   * - Release 1.2 respin, whole run eco_full of the third attempt (map of
+       commit eea132c)
      - respin GDS, sign-off (SIGNOFF OPEN, open: electrical)
      - +0.248 (slow corner)
      - 0
@@ -306,4 +307,23 @@ Each row is a run that decided something; its record is the file named.
      - 0 router, 0 DRC; frozen 7 of 7; layer XOR PASS; 36 pins over the
        slew limit (worst 0.965 ns), listed
      - 164.5 mW; 147 spares used
-     - eco_respin_1.2.rst, signoff_eco_1.2_excerpt.txt
+     - eco_respin_1.2.rst
+   * - Release 1.2 respin, fourth map attempt (rounds 12 to 19)
+     - respin closure
+     - -1.601 to +0.074; round 19 +0.072 (closure at ss)
+     -
+     - +0.407 or more on the changed paths (fast corner)
+     -
+     - round 19: 3 limit misses on 1 net (0.79 ns)
+     - 0 cells added, moved or resized in every round
+     - eco_respin_1.2.rst
+   * - Release 1.2 respin, whole run eco_full (map of commit df25a5f)
+     - respin GDS, sign-off (SIGNOFF PASS, 30 passed)
+     - +0.206 (slow corner)
+     - 0
+     - +0.155 (fast corner)
+     -
+     - 0 router, 0 DRC; frozen 7 of 7; 0 slew pins; layer XOR PASS (769 s)
+     - 164.5 mW; 158 spares used
+     - eco_respin_1.2.rst, signoff_eco_1.2_excerpt.txt,
+       power_breakdown_eco_1.2.txt

@@ -10,7 +10,10 @@ target of +0.05 ns and none. With the OR moved to the loads (OR by the
 loads, below), round 7 ended at -0.430 ns with 37 limit misses. With each
 word's select in one set and the bit's copies by the reload MUX (Select in
 one set, copies by the MUX), round 11 meets setup at +0.074 ns, every lane
-at +0.097 ns or more, but 36 limit misses on 11 nets remain.
+at +0.097 ns or more, but 36 limit misses on 11 nets remain. A fourth
+attempt splits those nets with repeaters (Fourth attempt, below): round 19
+leaves one net at the closure stage and none in the sign-off's electrical
+check.
 
 Cause
 -----
@@ -679,3 +682,259 @@ pending list after three map attempts. Setup (+0.248 ns), hold
 cells added, removed, moved or resized all passed, and ``make gds-xor``
 found no difference on li1 or below (excerpt in
 ``signoff_eco_1.2_excerpt.txt``).
+
+Fourth attempt: repeaters on the long nets
+------------------------------------------
+
+The whole run ``eco_full`` on round 11 ended with the 36 slew pins listed.
+This attempt keeps rounds 1 to 11's map and adds a last stage, which splits
+the nets that still miss after the repair has had them (flow/eco/map.tcl,
+the stage after the repair). Each round's misses join the repair list as
+before, and a miss on a net that the repair list already held also joins a
+split list, which the next map reads. The rounds below were judged at the
+closure stage as before. Before them, the committed round 11 map was run
+again from an empty repair list in a separate folder: its repair rounds
+ended after round 3 with the same figures as round 11 (+0.074 ns, 36 misses
+on 11 nets).
+
+Cause. The eleven nets share one pattern: a BUF_2, NAND2_2 or SDFRTP_1
+drives 190 to 600 um because no BUF or inverter is free by its driver or on
+its way. The lane sets (51, 52, 57 to 60, 65, 66, 72 and 73) hold no free
+BUF, INV or NAND2 after the lanes' gates, the copies and the repair. The
+nearest strong cells on the way lie one set further on, about 140 um off
+the line, or in sets whose cells serve paths with margin.
+
+The split stage tries, on each listed net, every subset of its spare loads
+on every repeater within 350 um: a free BUF, a pair of free inverters of one
+set (INV, or NAND2 with both inputs on one net), and on a base register's
+net also a MUX2 with its select and other input on the tie cell. A net's
+length is its pins' half perimeter, a tenth more for each pin past three,
+divided by its driver's strength from the kit's slow rise times. It takes
+the split that leaves the longest part shortest, if it cuts the length by a
+tenth, and splits again while the net stays over 330 um of BUF_2 wire.
+
+Trials, each judged at the closure stage:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Round
+     - Change
+     - Worst setup (ns)
+     - Limit misses
+     - Why it was not kept
+   * - 12
+     - split on round 11's lists, any repeater, length as the sum of spans
+     - -1.601
+     - 4 on 1 net
+     - two MUX2_1 repeaters in series on the reload tree (1.15 and 1.17 ns)
+       put the copy in set 50 1.6 ns late; lanes 2 and 6 at -0.08 and
+       -0.23 ns behind MUX2 repeaters
+   * - 13
+     - MUX2 only on base register nets
+     - -0.039
+     - 14 on 4 nets
+     - the copy in set 65 four stages after the reload MUX; lane 6's far
+       gate with no repeater (0.91 ns)
+   * - 14
+     - half-perimeter length, repeater beside a BUF, NOR2 pairs
+     - -0.340
+     - 9 on 2 nets
+     - a NOR2_2 as the last inverter gave 0.85 ns over 150 um; a MUX2 in
+       series on the tree
+   * - 15
+     - reload tree at 80 fF in place of 100 fF
+     - -0.138
+     - 12 on 4 nets
+     - the repair net names (numbered in list order) shifted and the lists
+       named other nets; repair nets are now named after the net they repair
+   * - 16
+     - from an empty list, tree at 80 fF
+     - -0.303
+     - 6 on 2 nets
+     - the tree's copies four stages deep
+   * - 17
+     - tree nets only beside their BUF, no NOR2 pairs, tree at 80 fF
+     - -0.148
+     - 8 on 3 nets
+     - the tree three stages deep behind a slower reload MUX; lane 0's far
+       leg still 1.16 ns
+   * - 18
+     - tree back at 100 fF, splits repeated on a net still over 330 um
+     - +0.074
+     - 15 on 4 nets
+     - the tree's second-level nets were tried before their root was split,
+       when the root had no room
+   * - 19
+     - tree nets root first, a cluster's replay inverter freed by a NOR2
+     - +0.072
+     - 3 on 1 net
+     - kept
+
+Round 19 is the committed map, made by ``make eco-layout`` from an empty
+repair list: repair rounds 1 to 6, the last adding no net. Its closure
+stage, per lane (ns):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Lane
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+   * - Setup through the gating
+     - 0.441
+     - 0.284
+     - 0.155
+     - 0.905
+     - 0.072
+     - 0.774
+     - 0.732
+     - 1.455
+
+The split stage split 11 nets: write data bit 3 (BUF in set 53), lane 0's
+iteration >= 2 and its repair net (BUFs in sets 50 and 60), lane 3's repair
+net (BUF in set 45), lane 6's repair net (a pair in set 52, whose replay
+inverters of lanes 0 and 4 moved to the set's two NOR2s), the replay
+registers of lanes 4, 5 and 6 (a MUX2 each, in sets 59, 65 and 66), and the
+reload tree's three nets, each by a repeater beside its BUF (a pair in set
+50 from the reload MUX, BUFs in sets 64 and 44). Change A takes 16 NAND2,
+8 NOR2, 19 INV and 1 BUF as before. Change B takes 7 clk spare flops, 6
+MUX2, 10 NOR2, 35 NAND2, 24 INV and 26 BUF (the map's report counted the two
+replay inverters that moved into the pair twice until its count was made per
+cell; the layout did not change). The route reported 0 cells
+added, moved or resized, legal placement, no open wiring, no DRC violation
+after fill, and no net breaking the antenna rule with 6 spare diodes.
+``make eco-eqcheck-routed`` passed on its routed netlist.
+
+``make eco-report`` on round 19 (setup at ss_100C_1v60 and hold at
+ff_n40C_1v95 with the kit's maximum and minimum extraction rules; was =
+base, is = respin; ns):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Setup was
+     - Setup is
+     - Hold was
+     - Hold is
+   * - A word 0
+     - 2.525
+     - 0.887
+     - 0.454
+     - 0.538
+   * - A word 1
+     - 1.601
+     - 0.078
+     - 0.404
+     - 0.465
+   * - A word 2
+     - 2.214
+     - 1.135
+     - 0.386
+     - 0.520
+   * - A word 3
+     - 2.212
+     - 1.751
+     - 0.454
+     - 0.407
+   * - A word 4
+     - 2.184
+     - 1.397
+     - 0.611
+     - 0.589
+   * - A word 5
+     - 2.429
+     - 1.770
+     - 0.484
+     - 0.464
+   * - A word 6
+     - 2.281
+     - 1.640
+     - 0.480
+     - 0.503
+   * - A word 7
+     - 1.237
+     - 0.571
+     - 0.407
+     - 0.474
+   * - B lane 0
+     - 3.176
+     - 0.441
+     - 0.662
+     - 0.764
+   * - B lane 1
+     - 3.424
+     - 0.284
+     - 0.865
+     - 1.045
+   * - B lane 2
+     - 2.168
+     - 0.155
+     - 0.804
+     - 0.915
+   * - B lane 3
+     - 3.751
+     - 0.905
+     - 0.655
+     - 0.919
+   * - B lane 4
+     - 2.356
+     - 0.072
+     - 0.845
+     - 0.984
+   * - B lane 5
+     - 3.465
+     - 0.774
+     - 0.865
+     - 1.240
+   * - B lane 6
+     - 3.585
+     - 0.732
+     - 0.766
+     - 0.916
+   * - B lane 7
+     - 3.496
+     - 1.455
+     - 0.786
+     - 1.001
+   * - B control bit
+     -
+     - 1.540
+     -
+     - 0.611
+   * - B read-back
+     - 2.197
+     - 0.572
+     - 0.434
+     - 0.661
+   * - Read to arr_cancel
+     - 0.456
+     - 0.448
+     - 1.037
+     - 1.037
+
+Hold is +0.407 ns or more on every changed path. The read's own path to
+``arr_cancel`` loses 0.008 ns.
+
+One net stays over the limit at the closure stage: lane 2's iteration >= 2
+(``eco_lane2_late2``), 0.79 ns at its two loads, which its NAND2_2 in set 58
+drives 134 um west and 168 um east over a 363 um route. Set 58 has no free
+BUF or inverter (its BUFs carry lane 0's repair and the CTRL read-back's long
+net, with 0.44 and 0.57 ns of setup), and a MUX2 on the east leg (0.67 ns of
+setup) would cost about 1 ns. The sign-off reads the same net within the
+limit: ``signoff run signoff/wve_eco.toml --only slack,electrical`` on
+round 19 passed both slack (42 of 42, setup +0.206 ns, hold +0.155 ns) and
+every slew, capacitance and fanout item in both modes at all three corners
+(0 pins over). Its electrical check failed only on the pending row
+``wve_eco:electrical``, under which nothing now fails, so that row is
+removed. The closure stage, with the kit's maximum extraction rules, reads
+slews 0.01 to 0.05 ns above the sign-off's on the same nets (round 11: 0.98
+against 0.965 and 0.928 ns), so lane 2's net is the first to watch if the
+base or the map changes.
