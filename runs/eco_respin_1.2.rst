@@ -938,3 +938,19 @@ removed. The closure stage, with the kit's maximum extraction rules, reads
 slews 0.01 to 0.05 ns above the sign-off's on the same nets (round 11: 0.98
 against 0.965 and 0.928 ns), so lane 2's net is the first to watch if the
 base or the map changes.
+
+The whole run ``eco_full`` of round 19 (``make signoff-run`` with
+``signoff/wve_eco.toml`` and ``--record``, map of commit df25a5f, 58 min)
+ended SIGNOFF PASS with 30 checks passed: setup +0.206 ns, hold +0.155 ns,
+0 slew, capacitance or fanout pins over in either mode, 164.5 mW (goal at
+most 195), IR drop 1.94%, 0 cells added, removed, resized or moved, frozen
+7 of 7, 373 nets rerouted, 0 router and 0 DRC violations (excerpt in
+``signoff_eco_1.2_excerpt.txt``). On the same layout, ``make gds-xor``
+passed in 769 s (no difference on li1 or below, no instance moved), ``make
+spare-map-eco`` found 158 spares used (225 sets free, 31 partly used, a
+free flop of each clock within 106.7 um), the spare maps' bad cases, the
+map's bad cases, the start-state runs and their bad case, and the flop
+copy merge's bad case failed or passed as each must, and ``make
+eco-eqcheck-routed`` passed. The power breakdown of this run is
+``power_breakdown_eco_1.2.txt`` (164.489 mW, the same groups as the base
+within 0.003 mW).
