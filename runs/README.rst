@@ -327,3 +327,13 @@ Each row is a run that decided something; its record is the file named.
      - 164.5 mW; 158 spares used
      - eco_respin_1.2.rst, signoff_eco_1.2_excerpt.txt,
        power_breakdown_eco_1.2.txt
+   * - Release 1.2: make signoff SIGNOFF_FLAGS=--release in a clean clone of
+       95ac20a
+     - both GDS, release sign-off (base and respin SIGNOFF PASS)
+     - +0.324 base, +0.206 respin (slow corner)
+     - 0
+     - +0.155 base, +0.155 respin (fast corner)
+     -
+     - 0 router, 0 DRC; final DEFs equal to the ordinary runs'
+     - 164.5 mW both; respin 0 cells added, moved, resized or removed
+     - release_1.2.rst
