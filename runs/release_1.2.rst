@@ -110,10 +110,26 @@ flush traced 32 chains and 24,549 flops, and the spare map of the base
 found 4,608 spares in 256 sets, none used, a free flop of each clock
 within 106.7 um of every cell.
 
-At the time of this record the target was still running the respin's
-scripts after its whole run (layer XOR, spare maps, the map's bad cases,
-start-state runs, routed equivalence, the mutant proofs and the hand-off
-views); their outcome in the release clone is added below once the target
-ends. The same scripts passed on the ordinary run's layout, which the
-release rebuilt byte for byte (``eco_respin_1.2.rst``), except
-``eco-mutant16-proof``, whose proof ends undecided (listed).
+Failed steps of the target
+--------------------------
+
+The target records each of the project's own steps that fails and goes on.
+Besides ``clock-report`` (the two listed misses above), it recorded
+``eco-mutant16-proof-bad`` (lines in ``release_1.2_failed_steps.txt``).
+That bad case feeds the mutant copy a line that the module must hold twice,
+so that the copy refuses it. It named ``end``, which
+``wve_sram_1024x8`` held twice until the RTL of release 1.2 (commit f9350ca)
+put the read capture behind a clock gate and dropped that block's ``begin``
+and ``end``; on that RTL the line is found once and the copy, rightly, took
+it. The cause is the bad input, not the copy or the design: the case now
+names ``);``, which closes both the port list and the macro's instance. On
+the same RTL, ``make eco-mutant16-proof-bad`` then passed in /work/main
+(the copy refused the line, matching it 2 times, and the proof of the
+mutant with ``we`` stuck at 1 ended not equivalent, 9 min). The same
+scripts passed on the ordinary run's layout, which the release rebuilt
+byte for byte (``eco_respin_1.2.rst``).
+
+At the time of this record the target was running ``eco-mutant16-proof``,
+whose proof has ended undecided in every earlier run (listed), and the
+hand-off views after it; their outcome in the release clone is added below
+once the target ends.

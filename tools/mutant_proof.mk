@@ -29,11 +29,12 @@ eco-mutant16-proof eco-mutant16-proof-after-reset: eco-src views
 	TARGET="make $@" $(MUTANT_PROOF) $(MUTANT_DIR)/mutant $(MUTANT_DIR)/proof \
 	  $(MUTANT_RECORD) $(MUTANT_EXCERPT)
 
-# A line found twice in the module must stop the copy. With we stuck at 1 instead, the reset table's RAM
-# never returns a read, and the proof must find it.
+# A line found twice in the module must stop the copy: ');' closes both the port list and the macro's
+# instance ('end' was found twice until the RTL of release 1.2 took the read capture's begin and end out).
+# With we stuck at 1 instead, the reset table's RAM never returns a read, and the proof must find it.
 eco-mutant16-proof-bad eco-mutant16-proof-after-reset-bad: eco-src views
 	@log=$(MUTANT_DIR)/bad_line.log; \
-	if python3 scripts/mutant_copy.py $(MUTANT_PLACE) --line end --to end --out $(MUTANT_DIR)/bad_line > $$log 2>&1; then \
+	if python3 scripts/mutant_copy.py $(MUTANT_PLACE) --line ');' --to ');' --out $(MUTANT_DIR)/bad_line > $$log 2>&1; then \
 	  echo "$@: a line found twice was taken"; exit 1; fi; \
 	if grep "matches 2 times" $$log; then echo "$@: refused, as it must be"; \
 	else cat $$log; echo "$@: refused for another reason"; exit 1; fi
