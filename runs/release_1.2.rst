@@ -129,7 +129,15 @@ mutant with ``we`` stuck at 1 ended not equivalent, 9 min). The same
 scripts passed on the ordinary run's layout, which the release rebuilt
 byte for byte (``eco_respin_1.2.rst``).
 
-At the time of this record the target was running ``eco-mutant16-proof``,
-whose proof has ended undecided in every earlier run (listed), and the
-hand-off views after it; their outcome in the release clone is added below
-once the target ends.
+In the clone the respin's other scripts passed: the layer XOR (910 s, no
+difference on li1 or below) and its bad cases, the respin's spare map (158
+spares used, 225 sets free) and its bad cases, the map's bad cases, the
+start-state runs and their bad case, the routed equivalence and the flop
+copy merge's bad case.
+
+``eco-mutant16-proof`` ended undecided again, after 1,311 s of its
+1,800 s budget (budget used up, no relation between the registers found),
+and the target recorded it as failed; the item stays listed. The layout
+picture and the spare maps that the target redraws came out
+pixel-identical to the committed ones (ImageMagick ``compare``, 0 pixels
+apart); they are not committed again.
