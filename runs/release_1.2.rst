@@ -3,8 +3,8 @@ Release 1.2 run
 
 Run: a fresh clone of commit 95ac20a in /work/rel12, with ``build/`` a new,
 empty link to a folder under /var/cache, ran ``make signoff
-SIGNOFF_FLAGS=--release`` with signoff 1.6d on 2026-12-26, started at
-02:19 UTC. The target rebuilt both revisions from the committed files:
+SIGNOFF_FLAGS=--release`` with signoff 1.6d on 2026-12-26, from 02:19 to
+06:02 UTC. The target rebuilt both revisions from the committed files:
 synthesis, the layout, the base's whole sign-off and the project's scripts,
 then the respin's copy, synthesis, ECO layout (repair rounds 1 to 6, the
 same rounds as the ordinary run), whole sign-off and scripts. The final
@@ -141,3 +141,13 @@ and the target recorded it as failed; the item stays listed. The layout
 picture and the spare maps that the target redraws came out
 pixel-identical to the committed ones (ImageMagick ``compare``, 0 pixels
 apart); they are not committed again.
+
+The hand-off views of both revisions were written in the clone, each
+corner's SDC 0.000 ns from the project's SDC at every endpoint in both
+modes, and the respin's LEF equals the base's. The target then ended with
+exit 2 on its three failed steps::
+
+   signoff: failed steps:
+     clock-report
+     eco-mutant16-proof-bad
+     eco-mutant16-proof
