@@ -97,6 +97,11 @@ module wve_lane_ctrl #(
     // the cancel must arrive within the array's pulse time and before the verify wait ends
     assign run_ok = (state == ST_RUN) & ~replay & (wait_count >= 9'd3) & (pulse_left != 8'd0);
 
+    // Cycles in ST_RUN: VERIFY_WAIT + 1, and at least 3. The scheduler withdraws or cancels the pulse by its
+    // stages until beat 1 leaves the output register, and that cancel reaches the lane in the cycle after its
+    // second edge in ST_RUN, where the lane must still take it.
+    wire [8:0] wait_load = (verify_wait < 8'd2) ? 9'd3 : {1'b0, verify_wait} + 9'd1;
+
     // Saturated next amplitudes
     wire [8:0] set_sum   = {1'b0, set_q} + {1'b0, set_step};
     wire [8:0] reset_sum = {1'b0, reset_q} + {1'b0, reset_step};
@@ -157,7 +162,7 @@ module wve_lane_ctrl #(
                 ST_PREQ: begin
                     if (pgrant) begin
                         state      <= ST_RUN;
-                        wait_count <= {1'b0, verify_wait} + 9'd1;
+                        wait_count <= wait_load;
                         pulse_left <= PULSE_TIME + 1;
                     end
                 end

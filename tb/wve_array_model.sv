@@ -195,6 +195,9 @@ module wve_array_model (
       ln = lines[addr];
       if (ln.state == ST_WRITTEN)
         ln.preread[beat] = 1'b1;
+      // Replay a cancelled pulse before the line is read again
+      if (ln.state == ST_PROG && ln.replay)
+        fail($sformatf("read of line %04h at edge %0d while its cancelled pulse waits for its replay", addr, cycle));
       if (ln.state == ST_PROG && ln.pulse_done) begin
         if (cycle < ln.pulse_edge + sh_verify_wait)
           fail($sformatf("verify read of line %04h at edge %0d, %0d cycles after pulse beat 1 (VERIFY_WAIT %0d)",

@@ -779,7 +779,8 @@ module wve_tb;
       check(half_edge == read_edge + 2 && cancels == 1,
             $sformatf("%s d=-1: half pulse cancelled at edge %0d (seen %0d, %0d cancels)", name, read_edge + 2,
                       half_edge, cancels));
-    end else if (read_edge + 2 <= grant + 3 + cancel_window()) begin
+    end else if (offset == -2 || read_edge + 2 <= grant + 3 + cancel_window()) begin
+      // A pulse whose beat 1 is taken at E2 is cancelled whatever VERIFY_WAIT is
       check(abort_edge == read_edge + 2 && cancels == 1,
             $sformatf("%s d=%0d: pulse aborted at edge %0d (seen %0d, %0d cancels)", name, offset, read_edge + 2,
                       abort_edge, cancels));
@@ -875,6 +876,18 @@ module wve_tb;
     deep = '{-3, -15, -18, -19, -20, -25};
     foreach (deep[i])
       cancel_offset("cancel miss VERIFY_WAIT 20", line_l, data, start_cells, bank, miss_a, 0, grant0, deep[i]);
+    cancel_loop = 0;
+
+    // Cancel just-started pulses with VERIFY_WAIT below 2; each must be replayed before its verify read
+    for (int wait_value = 0; wait_value < 2; wait_value++) begin
+      cancel_loop = {12'd0, 4'd8, 8'(wait_value), 8'd46};
+      cancel_run(line_l, data, start_cells, -1, 0, -1, 0, base);
+      void'(array.find_event(EV_BEAT0, line_l, base, at));
+      grant0 = at - 2 - base;
+      for (int offset = -2; offset <= -1; offset++)
+        cancel_offset($sformatf("cancel miss VERIFY_WAIT %0d", wait_value), line_l, data, start_cells, bank, miss_a, 0,
+                      grant0, offset);
+    end
     cancel_loop = 0;
 
     // After a replay, the next iteration's pulse can be cancelled again, here in the second lane

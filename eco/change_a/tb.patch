@@ -14,7 +14,7 @@ equal_cost after the base test and fails any other +then= test.
 
 --- a/tb/wve_tb.sv
 +++ b/tb/wve_tb.sv
-@@ -2333,10 +2333,35 @@
+@@ -2346,10 +2346,35 @@
          watchdog_limit = 20000;
          test_fourstate();
        end

@@ -41,7 +41,7 @@ test.
        REG_LOOP:
          value = {12'd0, 4'(sh_iter_limit), 8'(sh_verify_wait), 8'(sh_iter_period)};
        REG_WEIGHTS:
-@@ -2234,6 +2236,11 @@
+@@ -2247,6 +2249,11 @@
    endtask
  
    // --------------------------------------------------------------------------------------------------------------
@@ -53,7 +53,7 @@ test.
    // Run control
  
    initial begin
-@@ -2284,6 +2291,10 @@
+@@ -2297,6 +2304,10 @@
      wait_hcycles(3);
      wait_cycles(2);
  
@@ -64,7 +64,7 @@ test.
      case (test)
        "workload": begin
          watchdog_limit = 20000;
-@@ -2329,6 +2340,16 @@
+@@ -2342,6 +2353,16 @@
          watchdog_limit = 60000;
          test_entries();
        end
