@@ -142,9 +142,9 @@ The block assumes an array that behaves as the interface specification
 * A pulse is two beats at consecutive edges. The bank raises
   arr_bank_busy from the edge after beat 1 for its pulse time and takes no
   command while busy.
-* LOOP.VERIFY_WAIT lies from the pulse time to the pulse time plus 2
-  cycles. The engine times its cancels from that register, so a longer
-  verify wait can send a cancel after the pulse has ended.
+* LOOP.VERIFY_WAIT is at most the pulse time plus 2 cycles. The engine
+  times its cancels from that register, so a longer verify wait can send a
+  cancel after the pulse has ended.
 * arr_cancel aborts a running pulse, or discards a beat 0 whose beat 1 has
   not come, and frees the bank from the next edge. A cancelled pulse may
   leave its cells partly programmed, and the engine programs them again.

@@ -342,8 +342,8 @@ one edge before beat 0 transfers. The engine reserves the line's entry at
 that edge. A read registered at that edge or later returns the write, and a
 read registered earlier returns the older data. Seen at the ports, a read
 returns the newest write whose beat 0 transfers at or before the edge after
-the one that registers the read. br_wr_ready is 0 while CTRL.ENABLE is 0,
-during rst_n and for at least 2 cycles after it. A beat that loses the line
+the one that registers the read. br_wr_ready rises for no new line while
+CTRL.ENABLE is 0, and is 0 during rst_n and for at least 2 cycles after it. A beat that loses the line
 buffer to a higher priority waits in the engine's write buffer, and the next
 line is not started while that buffer is nearly full.
 
@@ -375,7 +375,8 @@ array holds it, failing cells included, and its fail-log entry records it.
 
 br_rd_ready is low while any of these holds:
 
-* the read queue (8 lines) is full
+* the read queue is full: 8 reads are held, the one in the port register
+  included
 * CTRL.ENABLE is 0, or rst_n is asserted or was released less than 2 cycles
   ago
 * the starvation rule of the scheduler holds it (specification, Bank
@@ -512,8 +513,8 @@ These cases differ from the table:
   grant at d = +1 by one cycle (the order is free), and has no effect at
   other offsets.
 * Offsets below -3 behave as -3 while E2 comes at most VERIFY_WAIT - 3
-  edges after the edge that took beat 1 (down to d = -31 with the
-  defaults). Later the engine sends no cancel and the read waits for the
+  edges, and at most 29 edges, after the edge that took beat 1 (down to
+  d = -31 with the defaults). Later the engine sends no cancel and the read waits for the
   bank.
 * In the respin, while CTRL.NO_LATE_CANCEL is 1, a pulse of iteration 2 or
   later is treated as a replayed pulse. Iterations count from 0 as in the
@@ -645,8 +646,10 @@ CTRL (0x000, reset 0x0000_0001)
      - ENABLE
      - RW
      - 1
-     - 1 = the bridge ports take new transfers. With 0 both ready signals
-       are low, and lines and reads already taken complete.
+     - 1 = the bridge ports take new transfers. With 0 no new line or read
+       is taken. br_rd_ready is low, and br_wr_ready rises only for the
+       beats of a line whose lookup has started. Lines and reads already
+       taken complete.
    * - 1
      - IRQ_EN_LOG
      - RW
@@ -701,7 +704,9 @@ LOOP (0x004, reset 0x0008_202E)
      - iterations before a line is exhausted, 1 to 15. A written 0 is stored
        and read as 1.
 
-A change to LOOP applies to iterations that start after the write.
+A change to LOOP applies to later iterations. VERIFY_WAIT is read at each
+pulse grant, ITER_PERIOD while the lane waits for it, and ITER_LIMIT when the
+lane is loaded and at each verify compare, for the iteration that follows.
 
 WEIGHTS (0x008, reset 0x0000_0302)
 

@@ -181,7 +181,9 @@ uninverted. The respin stores f = (eq ? fo : inv) (Change A), so an equal
 cost keeps the word's present flip bit. The coded stored bits are
 C = f ? ~N : N and the coded word is {f, C}. Only cells that change are
 enabled, with en[31:0] = C ^ O and en[32] = f ^ fo. Each word with eq = 1
-adds one to the EQCOUNT register in both revisions.
+adds one to the EQCOUNT register in both revisions. The weights are read as
+each beat is coded, so a WEIGHTS write during a line's coding may code its
+two beats with different weights.
 
 The encoder has five stages (capture of N, O and fo, the 16-bit half counts,
 their sums, the weighted costs, then compare and select) and writes the
@@ -206,14 +208,16 @@ the target beat and arr_wen the mask beat, at the amplitudes::
 
 Here set_start and reset_start come from the region table at region =
 addr[15:6], and the steps and maxima from the AMP_STEP and AMP_MAX
-registers. When the verify wait set by VERIFY_WAIT has passed, the lane
+registers. A change to AMP_STEP or AMP_MAX applies from the next
+iteration, whose amplitude is the previous one plus the step, at most the
+maximum. When the verify wait set by VERIFY_WAIT has passed, the lane
 requests two verify reads of the same bank and row, which are granted once
 the bank is free. For each cell it keeps mask &= (rdata != target). An
 empty mask releases the lane and the entry (state DONE). A mask that is not
 empty after iteration ITER_LIMIT - 1 exhausts the line. The lane then writes
 a fail-log entry and releases. Otherwise iteration k + 1 begins. Its pulse
-request is made no earlier than ITER_PERIOD cycles after the request of
-iteration k, and no earlier than the verify compare of iteration k is done.
+request is made no earlier than ITER_PERIOD cycles after the last request
+of iteration k, its replay's if it was cancelled, and no earlier than the verify compare of iteration k is done.
 
 A pulse that is cancelled for a host read does not count. The lane replays
 it with the same amplitudes, and a replayed pulse cannot be cancelled again,
@@ -238,7 +242,7 @@ An entry is neither released nor replaced while its forward-pending count is
 not zero. A DONE entry takes no new hits, so a read of a DONE line is a miss
 and the entry is released once the reads already queued on it are done. A
 write that waits only because reads are pending on its entry holds
-``br_rd_ready`` low until those reads are done, so that a read stream cannot
+``br_rd_ready`` low until those reads have read the line buffer, so that a read stream cannot
 keep the write out.
 
 Line buffer port 0
@@ -523,8 +527,9 @@ and the nominal pulse time, and they are checked by the storm run.
      - 2 x K_STARVE slots for the refusals (one in each cycle in which a unit
        can be granted), then 4 x (Q + 1) slots for the reads already taken to
        drain, then the first bound
-   * - A host read miss, from the edge that registers it to its last
-       command
+   * - A host read miss, from the edge that registers it to the edge that
+       loads its last command into the pin register (the array takes it at
+       the next edge)
      - 1 cycle of lookup, 6 x (Q - 1) cycles for the lines ahead of it (a
        hit at the queue head takes 6 cycles to forward, a miss one turn of
        4 slots), one pulse on its bank that cannot be cancelled (pulse time
@@ -538,8 +543,9 @@ after that. Each line-buffer cycle taken by a
 write beat or a pre-read return while a hit waits at the head adds one cycle
 to the third bound, so under write traffic it is not a fixed figure. The third excludes a hit ahead of
 the read that waits for its line to fill, since misses are sent in queue
-order behind hits. Array read latency and the response path come on top of
-it.
+order behind hits. With an array read latency above 4, each miss ahead of
+the read adds the excess. The read's own latency and the response path come
+on top of the bound.
 
 The respin's CTRL.NO_LATE_CANCEL makes the pulses of later iterations
 uncancellable, and the third bound holds for it unchanged (the pulse term
@@ -560,13 +566,14 @@ specification (Array port, Cancel). The engine does not know the array's
 pulse time, so it sends arr_cancel for a running pulse only when the cancel
 register is loaded at most VERIFY_WAIT - 3 edges after the edge that took
 beat 1. With VERIFY_WAIT at most the pulse time plus 2, the cancel then
-reaches the array while the pulse still runs. Later in the verify wait the
+reaches the array while the pulse still runs. A pulse whose beat 1 is taken
+at E2 (d = -2) is cancelled at any VERIFY_WAIT. Later in the verify wait the
 read waits for the bank, as it does for a replayed pulse. A cancel after the
 pulse has ended would make the lane replay a pulse that the array had
 completed, so the cells would take two full pulses without a verify read.
 The lane control also stops offering its pulse for a cancel 30 edges after
 beat 1 (its PULSE_TIME parameter, the nominal array's pulse time), so with
-VERIFY_WAIT above 33 a read later than that waits for the bank instead of
+VERIFY_WAIT of 33 or more a read later than that waits for the bank instead of
 cancelling. That errs toward fewer cancels and was seen in a respin bench
 run with a 120-cycle array.
 
