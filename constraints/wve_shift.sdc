@@ -9,9 +9,8 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     set_propagated_clock [get_clocks {clk hclk}]
 }
 
-# Shift through the chains, with every clock gate open
-set_case_analysis 1 [get_ports scan_en]
-# Hand every flop's reset to the reset pins, past the synchronizers
+# scan_en is left free, so that its change between shift and capture is timed with its budget below.
+# Hand every flop's reset to the reset pins, past the synchronizers: scan_mode is static in test
 set_case_analysis 1 [get_ports scan_mode]
 # Hold the core reset inactive, as the tester does while the chains shift
 set_case_analysis 1 [get_ports rst_n]
@@ -98,6 +97,12 @@ set_output_delay {*}$at_hclk -min 0.0 $ahb_out
 # hclk: interrupt, 10 ns
 set_output_delay {*}$at_hclk -max 10.0 [get_ports irq]
 set_output_delay {*}$at_hclk -min 0.0 [get_ports irq]
+
+# clk and hclk: scan enable, 10 ns. It reaches the scan flops and clock gates of both clocks.
+set_input_delay {*}$at_clk -max 10.0 [get_ports scan_en]
+set_input_delay {*}$at_clk -min 0.0 [get_ports scan_en]
+set_input_delay {*}$at_hclk -max 10.0 -add_delay [get_ports scan_en]
+set_input_delay {*}$at_hclk -min 0.0 -add_delay [get_ports scan_en]
 
 # hclk: scan chain 31, 10 ns
 set_input_delay {*}$at_hclk -max 10.0 [get_ports {scan_in[31]}]

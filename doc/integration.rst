@@ -172,10 +172,12 @@ The block has 32 chains, scan_in[i] to scan_out[i]. Chains 0 to 30 are on
 clk and chain 31 is on hclk. The chain lengths are listed with the
 delivered views. With scan_mode = 1 the reset
 synchronizer of rst_n is bypassed and the flops take the raw rst_n and hresetn,
-which must be held high while shifting. scan_en forces the clock gates
-open. Capture runs with scan_en = 0 and scan_mode = 1 at the shift rate,
-and since the crossings between clk and hclk are not timed in test, the
-test program pulses the two clocks in separate capture cycles.
+which must be held high while shifting. scan_mode is static in test.
+scan_en forces the clock gates open, and its change between shift and
+capture has the port's 10 ns budget against either clock. Capture runs
+with scan_en = 0 and scan_mode = 1 at the shift rate, and since the
+crossings between clk and hclk are not timed in test, the test program
+pulses the two clocks in separate capture cycles.
 
 Revisions
 ---------

@@ -288,13 +288,14 @@ driven by sky130_fd_sc_hd__buf_2 and the outputs carry 20 fF.
      - 1
      - shift
      - 10.0
-     - scan shift enable, 0 in func
+     - scan shift enable, 0 in func; timed against clk and hclk
    * - scan_mode
      - in
      - 1
      - shift
-     - 10.0
-     - scan test mode, 0 in func
+     - static
+     - scan test mode, 0 in func, 1 in shift and capture; static, so it has
+       no budget
    * - scan_in
      - in
      - 32

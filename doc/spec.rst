@@ -456,7 +456,8 @@ The free lane is seen one cycle later and loaded in the next, which gives
      - twice the nominal iteration count
 
 A smaller VERIFY_WAIT costs nothing with this array, because the verify
-read also waits for the busy bit. A larger one is meant for an array whose
+read also waits for the busy bit. A VERIFY_WAIT of 0 or 1 acts as 2, so that
+the lane still waits when a withdrawal or cancel of its pulse reaches it. A larger one is meant for an array whose
 cells must settle after the bank is free, and it must then stay within the
 cancel window's rule.
 
@@ -746,7 +747,9 @@ Clocks, modes and resets
      - 40 ns
 
 The modes are ``func`` (scan_en = 0, scan_mode = 0) and ``shift``
-(scan_en = 1, scan_mode = 1), with one constraint file each. The functional
+(scan_mode = 1), with one constraint file each. In ``shift``, scan_en is
+free with its 10 ns budget against both clocks, so that its change between
+shift and capture is timed to every scan flop and clock gate. The functional
 crossings are these:
 
 * the AHB request level into clk and the acknowledge level into hclk, each
