@@ -14,7 +14,7 @@ SIGNOFF_ECO_CONFIG = signoff/wve_eco.toml
 SIGNOFF_OUT = build/signoff
 SIGNOFF_FLAGS ?=
 
-.PHONY: all lint unit views synth synth-hier synth-timing eqcheck eqcheck-fault bench mutants early check-flow check-flow-bad check-model ci signoff eqcheck-routed gate-copy-merge-bad flop-copy-merge-bad scan-flush scan-flush-bad four-state four-state-bad bench-inject clock-report clock-report-bad
+.PHONY: all lint unit views synth synth-hier synth-timing eqcheck eqcheck-fault bench mutants early check-flow check-flow-bad check-model ci signoff eqcheck-routed gate-copy-merge-bad gate-copy-cone-bad flop-copy-merge-bad scan-flush scan-flush-bad four-state four-state-bad bench-inject clock-report clock-report-bad
 
 all: synth
 
@@ -122,6 +122,7 @@ ci:
 	@echo "ci: routed netlist against the RTL"
 	$(MAKE) eqcheck-routed
 	$(MAKE) gate-copy-merge-bad
+	$(MAKE) gate-copy-cone-bad
 	$(MAKE) flop-copy-merge-bad
 	@echo "ci: scan shift through every chain"
 	$(MAKE) scan-flush
@@ -140,6 +141,16 @@ gate-copy-merge-bad:
 	  > build/flow/eqcheck_bad/merge.log 2>&1; code=$$?; cat build/flow/eqcheck_bad/merge.log; \
 	if [ $$code -ne 0 ] && grep -q "^FAIL copy: .* GATE:" build/flow/eqcheck_bad/merge.log; then \
 	  echo "gate copy with another enable: refused, as it must be"; else echo "gate copy with another enable: exit $$code, not refused"; exit 1; fi
+
+# A rebuilt copy whose enable is another function than its gate's, from the same nets, must stop the merge too
+gate-copy-cone-bad:
+	@mkdir -p build/flow/eqcheck_bad; \
+	python3 tests/cases/gate_copy_bad_cone.py $(ROUTED_NETLIST) build/flow/eqcheck_bad/bad_cone.v || exit 1; \
+	python3 scripts/merge_gate_copies.py build/flow/eqcheck_bad/bad_cone.v build/flow/eqcheck_bad/merged_cone.v \
+	  > build/flow/eqcheck_bad/merge_cone.log 2>&1; code=$$?; cat build/flow/eqcheck_bad/merge_cone.log; \
+	if [ $$code -ne 0 ] && grep -q "^FAIL copy: .* GATE:" build/flow/eqcheck_bad/merge_cone.log; then \
+	  echo "gate copy with another function of its enable: refused, as it must be"; \
+	else echo "gate copy with another function of its enable: exit $$code, not refused"; exit 1; fi
 
 # A spare flop copy on another reset must stop the flop copy merge before the respin's routed equivalence check
 flop-copy-merge-bad:

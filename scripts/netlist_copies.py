@@ -4,6 +4,8 @@ import argparse
 import re
 import sys
 
+from netlist_cones import equal_sources
+
 STATEMENT = re.compile(r'^[ \t]*(sky130_fd_sc_hd__\w+)\s+(\\\S+|[\w$]+)\s*\((.*?)\);[ \t]*\n', re.M | re.S)
 CONNECTION = re.compile(r'\.(\w+)\(\s*(\\\S+\s|[^()\s]+(?:\s*\[\d+\])?)?\s*\)')
 BUFFER = re.compile(r'sky130_fd_sc_hd__(buf|bufbuf|clkbuf|dlygate4sd\d|dlymetal6s\d+s|clkdlybuf4s\d+)_\d+$')
@@ -38,11 +40,21 @@ def output_drivers(cells):
     return drivers
 
 
+# A NAND2 or NOR2 with both inputs on one net is an inverter: the respin's repair and split rounds use
+# such pairs as repeaters
+GATE_INVERTER = re.compile(r'sky130_fd_sc_hd__(nand2|nor2)_\d+$')
+
+
 # Follow a net back through buffers and inverters to the first other driver or a port
 def source(drivers, net):
     parity = 0
     for _ in range(200):
         cell = drivers.get(net)
+        if cell is not None and GATE_INVERTER.match(cell['cell']) and cell['pins'].get('A') \
+                and cell['pins'].get('A') == cell['pins'].get('B'):
+            parity ^= 1
+            net = cell['pins']['A']
+            continue
         if cell is None or not (BUFFER.match(cell['cell']) or INVERTER.match(cell['cell'])):
             return net, parity
         if INVERTER.match(cell['cell']):
@@ -51,13 +63,22 @@ def source(drivers, net):
     sys.exit(f"merge: no source found behind {net}")
 
 
-# List the pins of a copy that have another source than its original's
+# List the pins of a copy that have another source than its original's. Where the layout's repair rebuilt
+# a copy's logic, the two sources may be different nets of one function: the pin passes when their logic
+# cones are shown equal (netlist_cones).
 def differing_pins(drivers, cell, original, pins):
     failures = []
     for pin in pins:
         mine, theirs = source(drivers, cell['pins'].get(pin, '')), source(drivers, original['pins'].get(pin, ''))
-        if mine != theirs or not mine[0]:
+        if not mine[0] or not theirs[0]:
             failures.append(f"{cell['name']} {pin}: {mine} against {theirs} at {original['name']}")
+        elif mine != theirs:
+            equal, depth, variables = equal_sources(drivers, mine, theirs)
+            if equal:
+                print(f"merge: {cell['name']} {pin}: {mine} and {theirs} at {original['name']} are one function "
+                      f"of {variables} nets, cones of depth {depth}")
+            else:
+                failures.append(f"{cell['name']} {pin}: {mine} against {theirs} at {original['name']}")
     return failures
 
 

@@ -62,6 +62,24 @@ def fan_in_flops(instances, drivers, start_net):
     return flops
 
 
+def holding_flop(instances, drivers, name, prefix):
+    """The spare flop that holds the bit: name itself when its D depends on its own Q, or else the one spare
+    flop behind its D, followed the same way, since the respin may read the bit from a copy that loads from
+    the flop in every cycle"""
+    seen = set()
+    while name not in seen:
+        seen.add(name)
+        fan = fan_in_flops(instances, drivers, instances[name][1].get("D", ""))
+        if name in fan:
+            return name
+        spares = sorted(flop for flop in fan if flop.startswith(prefix))
+        if len(spares) != 1:
+            return None
+        log(f"{name} copies {spares[0]}")
+        name = spares[0]
+    return None
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("netlist")
@@ -100,12 +118,16 @@ def main():
         if len(spares) != 1:
             log(f"FAIL {len(spares)} spare flops reach {args.register}, one expected")
             return 1
-        flop_cell, flop_pins = instances[spares[0]]
-        if "RESET_B" not in flop_pins:
-            log(f"FAIL {spares[0]} ({flop_cell}) has no reset pin")
+        flop = holding_flop(instances, drivers, spares[0], args.prefix)
+        if flop is None:
+            log(f"FAIL no spare flop behind {spares[0]} holds the bit")
             return 1
-        log(f"flop {spares[0]} ({flop_cell}), reset pin on {flop_pins['RESET_B']}")
-        text += f"`define READ_BIT_Q {path_of(spares[0])}.Q\n`define READ_BIT_NAME \"{spares[0]}\"\n"
+        flop_cell, flop_pins = instances[flop]
+        if "RESET_B" not in flop_pins:
+            log(f"FAIL {flop} ({flop_cell}) has no reset pin")
+            return 1
+        log(f"flop {flop} ({flop_cell}), reset pin on {flop_pins['RESET_B']}")
+        text += f"`define READ_BIT_Q {path_of(flop)}.Q\n`define READ_BIT_NAME \"{flop}\"\n"
     if args.out:
         with open(args.out, "w") as out:
             out.write(text)

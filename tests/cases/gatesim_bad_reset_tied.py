@@ -22,7 +22,9 @@ def main():
     spares = sorted(name for name in flops if name.startswith(prefix))
     if len(spares) != 1:
         sys.exit(f"gatesim bad case: {len(spares)} spare flops reach CTRL bit 3, one expected")
-    flop = spares[0]
+    flop = read_bit_flop.holding_flop(instances, drivers, spares[0], prefix)
+    if flop is None:
+        sys.exit(f"gatesim bad case: no spare flop behind {spares[0]} holds the bit")
 
     # Tie its reset pin high in the copy. The flop then keeps its start state through rst_n, and the run from
     # all ones must see it at 1 after reset.
