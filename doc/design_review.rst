@@ -497,7 +497,7 @@ until the run that covers it has passed; the state names that run.
        gates read -0.453 ns from br_wr_data[148] to its pin register at
        global route.
      - the base's whole sign-off, slack
-     - closed (whole run full of release 1.2, setup +0.324 ns)
+     - closed (whole run full of release 1.3, setup +0.376 ns)
    * - W3
      - The gate in front of each SRAM clock pin adds about 0.3 ns at ss.
        The alignment step only delays early pins, and release 1.1 already
@@ -507,7 +507,10 @@ until the run that covers it has passed; the state names that run.
        the clock report judges each pin against the registers on its
        inputs and read data. A late pin stays a listed miss.
      - clock report of the base's whole run
-     - closed (clock report of release 1.2, SRAM pins -0.027 to +0.133 ns)
+     - closed as a listed miss: on the base of release 1.3 the pins of
+       line-buffer words 6 and 7 are +0.177 and +0.160 ns late (clock
+       report of the whole run full, listed under clock_report); release
+       1.2's pins were -0.027 to +0.133 ns
    * - W4
      - The pulse gather's flop that keeps the pin gate open for the cycle
        after a grant has no effect that the testbench sees, because the
@@ -540,4 +543,4 @@ until the run that covers it has passed; the state names that run.
        same layout settings global routing then had no edge short of
        tracks (run record, Power of release 1.2).
      - the base's whole sign-off, routing
-     - closed (whole run full of release 1.2, 0 router violations, 0 DRC)
+     - closed (whole run full of release 1.3, 0 router violations, 0 DRC)

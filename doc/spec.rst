@@ -1464,15 +1464,18 @@ at ten lanes). The count rule yields to the write goal, so ``NUM_LANES`` is
 RTL freeze
 ----------
 
-The RTL of release 1.2 is frozen at commit 2df5101. It adds the clock
-gates of the Power section to the RTL of the earlier freeze, in commit
-f9350ca, and takes the gate off the bridge read response data again in
-commit 2df5101, after global routing showed its cost. That freeze,
-commit 45848c2, takes an AHB transfer at the first hclk edge after hresetn
-rises (design review, case C7) and stays the RTL of releases 1.0 and 1.1.
-Release 1.2 is therefore a new base: the respin's patches are made against
-the new freeze, and its map, closure and frozen check run on the new base's
-layout (design review, W1). From a freeze on, every RTL change needs a
+The RTL of release 1.3 is frozen at commit edd54e8. It keeps a lane in
+the state that takes its pulse's cancel until no withdrawal or cancel of
+that pulse can reach it, so a VERIFY_WAIT of 0 or 1 acts as 2 (Program
+loop); before it, a pulse cancelled in its first cycles at those values was
+verified and counted instead of replayed. Release 1.3 is therefore a new
+base, laid out again with the shift mode's timing of scan_en, and the
+respin is made again on it. The freeze before it, commit 2df5101, is the
+RTL of release 1.2, which added the clock gates of the Power section; the
+one before that, commit 45848c2, is the RTL of releases 1.0 and 1.1. The
+respin's patches are made against the RTL of the freeze that they ship
+with, and its map, closure and frozen check run on that freeze's layout
+(design review, W1). From a freeze on, every RTL change needs a
 reason from a report, a review or a failing test, given in its commit
 message and in the run records, and the coverage run is part of CI.
 
@@ -1523,7 +1526,7 @@ write strobe and reset by the core reset. It is clocked by the ungated clk
 and not by the CTRL register's clock gate, because in the layout it is a
 spare scan flop on the clk leaves: an sdfrtp_1, whose asynchronous reset
 pin the base already ties to the clk domain's reset (Spare cells). The layout
-holds the bit in that flop and in four more spare flops next to the far
+holds the bit in that flop and in five more spare flops next to the far
 lanes. Each copy loads the same next value every cycle and shares the flop's
 clock and reset, so it equals the flop from reset on and the bit reaches
 the far lanes without a chain of buffers. In the scheduler's cancel compare, a
@@ -1547,18 +1550,24 @@ lane's bank and pulse stage, so the gating repeats for each of the 8
 lanes. The bit's own net runs from the flop to the eight lanes' gates and
 the CTRL read path, and takes a spare buffer where its slew needs one.
 
-On the base of release 1.2 the lanes' far replay loads lie 300 to 450 um
-west of the lane controls, so the map builds each lane's OR beside each
+The lanes' replay loads can lie far from the lane controls (300 to 450 um
+on the base of release 1.2), so the map builds each lane's OR beside each
 cluster of replay loads, from the base's own buffered replay net, and
-carries late = NO_LATE_CANCEL & k >= 2 there from registers. Change A's
+carries late = NO_LATE_CANCEL & k >= 2 there from registers. The OR takes a
+MUX2 with the replay net on its select where a set has one, and a NAND2
+with an inverter otherwise. On the base of release 1.3 the registers of all
+eight lane controls lie within 165 um, so a lane that finds no set with
+room within 135 um of its iteration registers takes a set further off, or
+a set in its reach whose holder moves to one further off, whichever costs
+less. Change A's
 select stands in one set a word, as NAND(NAND(eq, fo), INV(NOR(eq,
 INV(inv)))). A net that still misses the slew limit after its repair
 buffer is split by a repeater from any set in reach: a spare BUF, two
-inverters of one set, or on a base register's net a MUX2 with its select
-tied. The reload tree's nets take the repeater beside their own BUF, so the
+inverters or two NOR2s of one set, or on a base register's net a MUX2 with
+its select tied. The reload tree's nets take the repeater beside their own BUF, so the
 copies stay within the root and two more stages of the reload MUX. As
-built, Change A took 44 spare cells and Change B 108, with 6 spare diodes
-(run record, Respin on the base of release 1.2, Fourth attempt).
+built on the base of release 1.3, Change A took 48 spare cells and Change B
+90, with 6 spare diodes and 3 tie cells (run record, Release 1.3 layout).
 
 Measured figures
 ----------------
