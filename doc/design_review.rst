@@ -475,16 +475,18 @@ until the run that covers it has passed; the state names that run.
        applies a patch only without offset, so on the new RTL the respin
        has no source, netlist or layout, and its power goal cannot be met.
      - high
-     - Release 1.2 is a new frozen base (specification, RTL freeze). Both
-       RTL patches are made again against it, and the respin's map,
-       closure and frozen check run again on the new base.
-     - make eco-src and the respin's whole sign-off on the base of release 1.2
-     - closed: the patches (the copy applies without offset, its testbench
-       passes and its netlist equals the patched RTL), and the respin on the
-       new base, whose fourth map attempt splits the long nets with
-       repeaters; whole run eco_full of the map of commit df25a5f: SIGNOFF
-       PASS, 0 slew pins, setup +0.206 ns, hold +0.155 ns, 0 cells changed
-       (run record, Respin on the base of release 1.2)
+     - Each freeze is a new base (specification, RTL freeze). The patches
+       are made again against it, and the respin's map, closure and frozen
+       check run again on the new base.
+     - make eco-src and the respin's whole sign-off on the base of each
+       release
+     - closed: on release 1.3 the testbench patches were made again (the
+       copy applies without offset, its testbench passes and its netlist
+       equals the patched RTL), and the map was made again for the new
+       base; whole run eco_full of the map of commit e4a36b6: SIGNOFF PASS,
+       0 slew pins, setup +0.381 ns, hold +0.160 ns, 0 cells changed (run
+       record, Release 1.3 layout); release 1.2's respin: run record,
+       Respin on the base of release 1.2
    * - W2
      - Gating the bridge write pin registers with br_wr_valid and the
        array read register with arr_rvalid puts the port's enable on gate

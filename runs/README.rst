@@ -337,3 +337,51 @@ Each row is a run that decided something; its record is the file named.
      - 0 router, 0 DRC; final DEFs equal to the ordinary runs'
      - 164.5 mW both; respin 0 cells added, moved, resized or removed
      - release_1.2.rst
+   * - Release 1.3 bench before and after the lane mend (lock's testbench)
+     - testbench (signoff --only lock,design,bench)
+     -
+     -
+     -
+     -
+     -
+     - test=cancel: 10 failures before, BENCH PASS after; 16 of 16 items
+     - layout_1.3.rst, cancel_bench_1.3.txt
+   * - Release 1.3 base, slack and electrical before and after the flow's
+       scan_en hold repair (runs quick and quick2)
+     - base GDS, sign-off slack and electrical
+     - +0.358, then +0.376 (slow corner)
+     -
+     - -0.008 in shift at ff, then +0.160 (fast corner)
+     -
+     - 19 of 19 electrical items
+     -
+     - layout_1.3.rst
+   * - Release 1.3 base, whole run full (design files of commit 3868295)
+     - base GDS, sign-off (SIGNOFF PASS, 29 passed, 163.7 mW)
+     - +0.376 (slow corner)
+     - 0
+     - +0.160 (fast corner)
+     -
+     - 0 router, 0 DRC
+     - die 6.30 mm2, 59.3%; 252 spare sets, 3.16%
+     - layout_1.3.rst, signoff_1.3_excerpt.txt, power_breakdown_1.3.txt
+   * - Release 1.3 respin, map trials from empty lists (fallback, x1, x2,
+       x3)
+     - respin closure
+     - +0.199, +0.325, +0.320, +0.253 (closure at ss)
+     -
+     - +0.404 or more on the changed paths (fast corner), x3
+     -
+     - 37, 38, 14 and 0 limit misses in the last round
+     - 0 cells added, moved or resized in every round
+     - layout_1.3.rst
+   * - Release 1.3 respin, whole run eco_full (map of commit e4a36b6)
+     - respin GDS, sign-off (SIGNOFF PASS, 30 passed)
+     - +0.381 (slow corner)
+     - 0
+     - +0.160 (fast corner)
+     -
+     - 0 router, 0 DRC; frozen 7 of 7; 0 slew pins; layer XOR PASS (709 s)
+     - 163.7 mW; 147 spares used
+     - layout_1.3.rst, signoff_eco_1.3_excerpt.txt,
+       power_breakdown_eco_1.3.txt
