@@ -330,6 +330,16 @@ proved the mutant's netlist equal to the mutated RTL (29 s), and its proof
 against the patched RTL ended undecided after 1,275 s
 (``eco_mutant16_proof.txt``).
 
+Rebuild from the committed files
+--------------------------------
+
+A fresh clone of commit 5e1ce73 in /work/ci, with ``build/`` a new, empty
+link under /var/cache, ran ``.ci/run`` with an empty HOME (``make ci``,
+passed in 21 min 8 s), then ``make flow-final``, ``make eco-src eco-synth``
+and ``make eco-layout``. Both final DEFs came out byte-identical to the
+signed-off ones: the base's sha256 f9564350..., the respin's b9fe3c4f...
+(repair rounds 1 to 3, as above). The clone ran no whole sign-off.
+
 What stays open
 ---------------
 
